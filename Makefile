@@ -23,9 +23,10 @@ RTL := $(sort $(wildcard $(ROOT)/rtl/*.sv))
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAGE_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH) FLOW_SCRIPTS=$(SCRIPTS) SDC_FILE=$(SDC_FUNC) \
 	NETLIST=$(BUILD)/1_synth.v REPORT_DIR=$(BUILD)/reports CHAIN_FILE=$(BUILD)/scan_chains.txt \
+	SHIFT_SDC_FILE=$(SDC_SHIFT) GUIDE_FILE=$(BUILD)/route.guide \
 	PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
-.PHONY: all tech synth floorplan tap pdn gplace scan place cts image scan_flush four_state ci check_floorplan check_constraints early \
+.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image scan_flush four_state ci check_floorplan check_constraints early \
 	cases bench bench-ci model-check clean FORCE
 all: place
 
@@ -85,7 +86,47 @@ $(eval $(call stage,2_3_pdn,pdn.tcl,2_2_tap,))
 $(eval $(call stage,3_1_gplace,global_place.tcl,2_3_pdn,$(SDC_FUNC)))
 $(eval $(call stage,3_2_scan,scan_stitch.tcl,3_1_gplace,))
 $(eval $(call stage,3_3_place,place.tcl,3_2_scan,$(SDC_FUNC)))
-$(eval $(call stage,4_cts,cts.tcl,3_3_place,$(SDC_FUNC)))
+$(eval $(call stage,4_1_cts,cts.tcl,3_3_place,$(SDC_FUNC)))
+$(eval $(call stage,4_2_shift_hold,shift_hold.tcl,4_1_cts,$(SDC_SHIFT)))
+$(eval $(call stage,5_1_grt,global_route.tcl,4_2_shift_hold,$(SDC_FUNC)))
+
+$(eval $(call stage,5_2_route,detail_route.tcl,5_1_grt,))
+$(eval $(call stage,5_3_fill,fill.tcl,5_2_route,))
+
+# Timing ECO
+# Extraction runs in a session of its own that writes no database, because it
+# drops the detailed router's patches.
+$(STAMPS)/6_1_eco.hash: $(STAMPS)/5_3_fill.hash FORCE
+	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(TECH)/*.tcl $(TECH)/*.txt $(SDC_FUNC),)
+
+$(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco.hash $(BUILD)/5_3_fill.odb
+	( time $(STAGE_ENV) INPUT_DB=$(BUILD)/5_3_fill.odb SPEF_FILE=$(BUILD)/5_3_fill.spef \
+		$(OPENROAD) $(SCRIPTS)/extract.tcl ) 2>&1 | tee $(BUILD)/logs/6_1_extract.log
+	( time $(STAGE_ENV) INPUT_DB=$(BUILD)/5_3_fill.odb SPEF_FILE=$(BUILD)/5_3_fill.spef OUTPUT_DB=$@ \
+		$(OPENROAD) $(SCRIPTS)/eco.tcl ) 2>&1 | tee $(BUILD)/logs/6_1_eco.log
+
+# Final database, DEF, netlist and GDS
+# The layout tech file is written with absolute LEF paths, since KLayout reads
+# them relative to the DEF and would otherwise drop every via with a warning.
+$(BUILD)/6_final.odb: $(BUILD)/6_1_eco.odb $(SCRIPTS)/final.tcl
+	INPUT_DB=$< OUTPUT_DB=$@ DEF_FILE=$(BUILD)/6_final.def VERILOG_FILE=$(BUILD)/6_final.v \
+		$(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_2048x39 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KLAYOUT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--reference-dir $(BUILD) --lef-files $(KLAYOUT_LEFS)
+
+# The SRAM macros have no layout in the platform and stay empty in the GDS.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tenerife_seg -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
+	! grep -q '^\[ERROR' $(BUILD)/logs/6_gds.log
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 tap: $(BUILD)/2_2_tap.odb
@@ -93,7 +134,13 @@ pdn: $(BUILD)/2_3_pdn.odb
 gplace: $(BUILD)/3_1_gplace.odb
 scan: $(BUILD)/3_2_scan.odb
 place: $(BUILD)/3_3_place.odb
-cts: $(BUILD)/4_cts.odb
+cts: $(BUILD)/4_2_shift_hold.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+fill: $(BUILD)/5_3_fill.odb
+eco: $(BUILD)/6_1_eco.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Checks on the flow's databases
 check_constraints: $(BUILD)/3_2_scan.odb
@@ -111,15 +158,12 @@ $(BUILD)/placed.png: $(BUILD)/3_3_place.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/shri
 
 image: $(BUILD)/placed.png
 
-# Own gate-level checks, on the latest netlist (placement until routing exists)
-$(BUILD)/3_3_place.v: $(BUILD)/3_3_place.odb
-	echo 'read_db $<; write_verilog $@' | openroad -no_init -no_splash -exit
+# Own gate-level checks, on the final netlist
+scan_flush: $(BUILD)/6_final.odb
+	python3 scripts/scan_flush.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush
 
-scan_flush: $(BUILD)/3_3_place.v
-	python3 scripts/scan_flush.py --netlist $< --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush
-
-four_state: $(BUILD)/3_3_place.v
-	python3 scripts/four_state.py --netlist $< --work $(BUILD)/four_state
+four_state: $(BUILD)/6_final.odb
+	python3 scripts/four_state.py --netlist $(BUILD)/6_final.v --work $(BUILD)/four_state
 
 early: $(BUILD)/3_2_scan.odb
 	signoff run signoff/tenerife_seg.toml --early $<

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/tenerife_seg/final.odb"
-gds = "build/tenerife_seg/final.gds"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 # Modes
 [[mode]]

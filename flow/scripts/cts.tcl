@@ -49,6 +49,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Test clock leg of the APB clock mux off the tree
+# The builder took the mux's clk input for a sink and put 14 delay buffers in
+# front of it, so in shift the APB registers were clocked 235 ps after the
+# core's. The input is hung on the register tree once it is built.
+set test_clock_pin [[$block findInst apb_clock_mux/mux] findITerm B1]
+$test_clock_pin disconnect
+
 # Tree
 # The builder puts the ICGs and the test clock mux on a tree of their own,
 # beside the register tree, and gives each gated net and the APB clock a
@@ -147,6 +154,41 @@ global_connect
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# Test clock leg
+# In shift the APB registers are clocked from clk through the mux, so the leg
+# is fed from the free-tree net whose arrival, plus the mux and the APB tree
+# below it, comes nearest the core registers' mean arrival at the slow corner.
+set core_mean [mean_clock_arrival clk slow]
+set apb_tree [expr {[mean_clock_arrival pclk slow] - [get_property [get_pins apb_clock_mux/mux/A1] arrival_max_rise]}]
+set wanted [expr {$core_mean - $apb_tree}]
+set free_tree {}
+foreach net $leaves {
+    while {![dict exists $free_tree $net]} {
+        dict set free_tree $net 1
+        if {$net eq $clock_root} {
+            break
+        }
+        set net [[[[driver_of $net] getInst] findITerm A] getNet]
+    }
+}
+set best ""
+foreach net [dict keys $free_tree] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        set arrival 0.0
+    } else {
+        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    }
+    if {$best eq "" || abs($arrival - $wanted) < $best_error} {
+        set best $net
+        set best_error [expr {abs($arrival - $wanted)}]
+    }
+}
+$test_clock_pin connect $best
+puts [format "test clock leg on %s: core mean %.1f ps, APB tree %.1f ps, off by %.1f ps" \
+    [$best getName] $core_mean $apb_tree $best_error]
+estimate_parasitics -placement
 
 repair_clock_nets
 foreach cell $barred_for_tree {

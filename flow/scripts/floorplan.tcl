@@ -182,8 +182,10 @@ set_io_pin_constraint -pin_names $range_ports -region left:[expr {$keepout + 4}]
 set_io_pin_constraint -pin_names $result_ports -region right:10-[expr {$die_height - 10}] -group -order
 set_io_pin_constraint -pin_names $apb_ports -region top:10-[expr {$centre - 4}] -group -order
 set_io_pin_constraint -pin_names $test_ports -region bottom:[expr {$bank_row_end + 2}]-[expr {$die_width - 2}] -group -order
-place_pin -pin_name clk -layer M5 -location [list [expr {$centre - 1}] $die_height] -pin_size {0.024 0.3}
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre + 1}] $die_height] -pin_size {0.024 0.3}
+# place_pin takes the pin's centre, so the clock and reset pins sit half their
+# length below the edge to stay inside the die.
+place_pin -pin_name clk -layer M5 -location [list [expr {$centre - 1}] [expr {$die_height - 0.15}]] -pin_size {0.024 0.3}
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre + 1}] [expr {$die_height - 0.15}]] -pin_size {0.024 0.3}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 write_db $::env(OUTPUT_DB)

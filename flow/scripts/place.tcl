@@ -6,7 +6,11 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
-# Electrical repair
+# Port buffers and electrical repair
+# Every port that switches gets a buffer of its own next to its pin. The
+# timer skips scan_en and test_mode here because func holds them constant,
+# so the shift stage buffers scan_en.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 detailed_placement

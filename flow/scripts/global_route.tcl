@@ -1,0 +1,49 @@
+# Global routing, with setup and hold repair on its parasitics
+
+set input_db $::env(INPUT_DB)
+source $::env(FLOW_SCRIPTS)/load.tcl
+set reports $::env(REPORT_DIR)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Layer capacity
+# A quarter of each layer's tracks is kept back for the detailed router's
+# detours and pin access, as on the platform.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_macro_extension 2
+
+global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# Repair on global-route parasitics
+set setup_margin 30
+set hold_margin 10
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+source $::env(FLOW_SCRIPTS)/check_supply.tcl
+
+write_guides $::env(GUIDE_FILE)
+write_db $::env(OUTPUT_DB)
+
+# Timing reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > $reports/grt_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/grt_hold_fast.rpt
+report_checks -path_delay min -corner slow -group_path_count 20 -digits 1 > $reports/grt_hold_slow.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+foreach corner {slow fast} {
+    puts "hold $corner"
+    report_checks -path_delay min -corner $corner -format slack_only -digits 1
+}
+report_tns -min -digits 1
+report_design_area

@@ -1,0 +1,49 @@
+# Scan enable tree and hold repair in scan shift
+
+set input_db $::env(INPUT_DB)
+source $::env(FLOW_SCRIPTS)/load.tcl
+set reports $::env(REPORT_DIR)
+
+# Shift constraints
+# The func SDC holds scan_en low, so the chains' Q to SI paths and the test
+# clock leg of the APB registers are timed only here. These paths are idle in
+# func, and the other shift paths have the func clocks' tree and far more
+# setup room there, so the buffers added here leave func timing alone.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC_FILE)
+estimate_parasitics -placement
+report_checks -path_delay min -corner fast -format slack_only -digits 1
+report_tns -min -digits 1
+
+# scan_en fans out to every scan flop and clock gate, and func leaves it
+# alone, so its port buffer and tree are built here.
+set scan_enable [$block findBTerm scan_en]
+set box [$scan_enable getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$scan_enable getNet] getName] -buffer_name scan_en_port_buffer \
+    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+set hold_margin 10
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "shift hold buffers added: [expr {[llength [$block getInsts]] - $before}]"
+detailed_placement
+check_placement -verbose
+global_connect
+source $::env(FLOW_SCRIPTS)/check_supply.tcl
+
+write_db $::env(OUTPUT_DB)
+
+estimate_parasitics -placement
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/shift_hold_fast.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -digits 1 > $reports/shift_hold_slow.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/shift_setup_slow.rpt
+foreach corner {slow fast} {
+    puts "shift $corner"
+    report_checks -path_delay min -corner $corner -format slack_only -digits 1
+}
+report_checks -path_delay max -corner slow -format slack_only -digits 1
+report_tns -min -digits 1
