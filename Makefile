@@ -26,7 +26,7 @@ STAGE_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH) FL
 	SHIFT_SDC_FILE=$(SDC_SHIFT) GUIDE_FILE=$(BUILD)/route.guide \
 	PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
-.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image scan_flush four_state ci check_floorplan check_constraints early \
+.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image scan_flush four_state check_cells clock_report ci check_floorplan check_constraints early \
 	cases bench bench-ci model-check clean FORCE
 all: place
 
@@ -164,6 +164,22 @@ scan_flush: $(BUILD)/6_final.odb
 
 four_state: $(BUILD)/6_final.odb
 	python3 scripts/four_state.py --netlist $(BUILD)/6_final.v --work $(BUILD)/four_state
+
+# Extracted parasitics of the final database, for the own checks
+$(BUILD)/6_final.spef: $(BUILD)/6_final.odb $(SCRIPTS)/extract.tcl
+	$(STAGE_ENV) INPUT_DB=$< SPEF_FILE=$@ $(OPENROAD) $(SCRIPTS)/extract.tcl 2>&1 | tee $(BUILD)/logs/6_final_extract.log
+
+# Cell lists, SLVT share and clock-net cells of the routed block
+check_cells: $(BUILD)/6_final.odb
+	INPUT_DB=$< TECH_DIR=$(TECH) openroad -no_init -no_splash -exit scripts/check_cells.tcl 2>&1 | tee $(BUILD)/logs/check_cells.log
+
+# Clock insertion delay and skew in each mode at each corner
+clock_report: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	for corner in slow fast; do for mode in func shift; do \
+		INPUT_DB=$< SPEF=$(BUILD)/6_final.spef TECH_DIR=$(TECH) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+			CORNER=$$corner MODE=$$mode REPORT=$(BUILD)/reports/clock_$${mode}_$$corner.rpt \
+			openroad -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
+	done; done 2>&1 | tee $(BUILD)/logs/clock_report.log
 
 early: $(BUILD)/3_2_scan.odb
 	signoff run signoff/tenerife_seg.toml --early $<

@@ -1,4 +1,4 @@
-# Detailed routing on M2 to M7
+# Detailed routing on M2 to M7, the layers that the technology set-up gives
 
 set input_db $::env(INPUT_DB)
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -11,8 +11,6 @@ if {![grt::have_routes]} {
 # The supply straps on M8 and M9 and the rails stay as the power grid stage
 # drew them. The kit has no antenna rules, so no diode pass follows.
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $reports/route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1

@@ -82,8 +82,6 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     puts "ECO: [dict size $touched] nets routed again"
     global_route -end_incremental
     detailed_route \
-        -bottom_routing_layer M2 \
-        -top_routing_layer M7 \
         -output_drc $reports/eco_route_drc.rpt \
         -verbose 1
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -7,9 +7,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Layer capacity
-# A quarter of each layer's tracks is kept back for the detailed router's
-# detours and pin access, as on the platform.
-set_global_routing_layer_adjustment M2-M7 0.25
+# With a quarter of every layer kept back, as on the platform, the global
+# router put 80% of the wire on M2 and M3, and the detailed router met 22,000
+# violations there after its first pass and needed 30 minutes a pass. More is
+# kept back on the lower layers, so the longer nets climb to M4 to M7.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
 set_macro_extension 2
 
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
