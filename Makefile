@@ -26,7 +26,7 @@ STAGE_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH) FL
 	SHIFT_SDC_FILE=$(SDC_SHIFT) GUIDE_FILE=$(BUILD)/route.guide \
 	PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
-.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image scan_flush four_state check_cells clock_report ci check_floorplan check_constraints early \
+.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image scan_flush four_state check_cells clock_report views layer_rc stage_margins signoff ci check_floorplan check_constraints early \
 	cases bench bench-ci model-check clean FORCE
 all: place
 
@@ -180,6 +180,75 @@ clock_report: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 			CORNER=$$corner MODE=$$mode REPORT=$(BUILD)/reports/clock_$${mode}_$$corner.rpt \
 			openroad -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
 	done; done 2>&1 | tee $(BUILD)/logs/clock_report.log
+
+# Hand-off views
+# Extraction runs once for both corners, and each Liberty view in a session of
+# its own. The GDS is the final stage's.
+VIEWS := $(ROOT)/build/views
+VIEW_DB := $(BUILD)/6_final.odb
+view_run = $(STAGE_ENV) INPUT_DB=$(VIEW_DB) VIEWS_DIR=$(VIEWS) $(1) $(OPENROAD) $(SCRIPTS)/views.tcl
+VIEW_FILES := $(addprefix $(VIEWS)/tenerife_seg,.gds .lef .v _physical.v _slow.spef _fast.spef \
+	_slow.lib _fast.lib _func.sdc _shift.sdc)
+
+$(VIEWS)/tenerife_seg_slow.spef $(VIEWS)/tenerife_seg_fast.spef &: $(VIEW_DB) $(SCRIPTS)/views.tcl
+	mkdir -p $(BUILD)/logs
+	$(call view_run,VIEW=spef) 2>&1 | tee $(BUILD)/logs/views_spef.log
+
+$(VIEWS)/tenerife_seg.lef: $(VIEW_DB) $(SCRIPTS)/views.tcl
+	mkdir -p $(BUILD)/logs
+	$(call view_run,VIEW=lef) 2>&1 | tee $(BUILD)/logs/views_lef.log
+
+$(VIEWS)/tenerife_seg.v $(VIEWS)/tenerife_seg_physical.v &: $(VIEW_DB) $(SCRIPTS)/views.tcl $(TECH)/cells_physical.txt
+	mkdir -p $(BUILD)/logs
+	$(call view_run,VIEW=netlist) 2>&1 | tee $(BUILD)/logs/views_netlist.log
+
+$(VIEWS)/tenerife_seg_%.sdc: $(ROOT)/constraints/%.sdc $(VIEWS)/tenerife_seg_slow.spef $(VIEWS)/tenerife_seg_fast.spef \
+		$(VIEW_DB) $(SCRIPTS)/views.tcl
+	mkdir -p $(BUILD)/logs
+	$(call view_run,VIEW=sdc SDC_FILE=$<) 2>&1 | tee $(BUILD)/logs/views_sdc_$*.log
+
+$(VIEWS)/tenerife_seg_%.lib: $(VIEWS)/tenerife_seg_%.spef $(SDC_FUNC) $(VIEW_DB) $(SCRIPTS)/views.tcl
+	mkdir -p $(BUILD)/logs
+	$(call view_run,VIEW=liberty CORNER=$*) 2>&1 | tee $(BUILD)/logs/views_liberty_$*.log
+
+$(VIEWS)/tenerife_seg.gds: $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+# Layer RC of the technology set-up against OpenRCX on the routed block
+layer_rc: $(BUILD)/6_final.odb
+	WORK_DIR=$(BUILD)/layer_rc FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< $(OPENROAD) scripts/layer_rc.tcl 2>&1 \
+		| tee $(BUILD)/logs/layer_rc.log
+	python3 scripts/layer_rc.py check --work $(BUILD)/layer_rc --layer-rc $(TECH)/layer_rc.tcl --db $< 2>&1 \
+		| tee -a $(BUILD)/logs/layer_rc.log
+
+# Endpoint slacks at each stage against sign-off
+# The kit has one RC set, so the final SPEF serves both corners.
+STAGE_DBS := place:3_3_place cts:4_2_shift_hold grt:5_1_grt
+stage_margins: $(BUILD)/6_final.spef
+	mkdir -p $(BUILD)/margins
+	for entry in $(STAGE_DBS) signoff:6_final; do \
+		stage=$${entry%%:*}; db=$${entry#*:}; \
+		$(STAGE_ENV) STAGE=$$stage INPUT_DB=$(BUILD)/$$db.odb SPEF_SLOW=$< SPEF_FAST=$< \
+			SLACK_FILE=$(BUILD)/margins/$$stage.tsv $(OPENROAD) scripts/stage_slacks.tcl || exit 1; \
+	done 2>&1 | tee $(BUILD)/logs/stage_slacks.log
+	python3 scripts/stage_margins.py --place $(BUILD)/margins/place.tsv --cts $(BUILD)/margins/cts.tsv \
+		--grt $(BUILD)/margins/grt.tsv --signoff $(BUILD)/margins/signoff.tsv 2>&1 | tee $(BUILD)/logs/stage_margins.log
+
+# Sign-off
+# The command judges both modes at both corners from files.odb and files.gds,
+# and the own scripts cover what it does not. Every check runs, and the
+# target fails if any of them failed.
+OWN_CHECKS := check_floorplan scan_flush four_state check_cells clock_report layer_rc stage_margins
+signoff: $(BUILD)/6_final.gds views
+	status=0; signoff run signoff/tenerife_seg.toml --record || status=1; echo $$status > $(BUILD)/signoff.status
+	status=$$(cat $(BUILD)/signoff.status); \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 early: $(BUILD)/3_2_scan.odb
 	signoff run signoff/tenerife_seg.toml --early $<

@@ -5,3 +5,8 @@ place-l4,60f405a,4,placement,3.4,0.0,-12.5,,,10169,80800,27.4,"func at SS with i
 place-l2,40ef82c,2,placement,26.1,0.0,-12.3,,,8399,68081,25.4,"func at SS with ideal clocks; hold at FF before hold repair; 63,057 cells after synthesis"
 ci-l2,40ef82c,2,scan stitching,,,,,,,63065,,"clean clone through .ci/run in 26 min 41 s; utilization 53.49%, die 206.388 x 247.590 um, 8 chains of 889 or 890; early sign-off PARTIAL with placement, sdc, constrained, exceptions passing"
 cts-l2,c97db3c,2,clock tree,41.8,0.0,8.4,,,8970,73567,23.5,"func at SS and hold at FF after setup and hold repair with the tree built; 2,425 hold buffers (RSZ-0032); flop clock arrivals 296 to 375 ps at SS"
+place-l2b,0f70ada,2,placement,7.9,0.0,-12.2,,,8420,68298,25.4,"port buffers added (120 in, 102 out); func at SS with ideal clocks; hold at FF before hold repair"
+cts-l2b,0f70ada,2,clock tree,42.6,0.0,3.3,,,8985,73719,23.7,"test clock leg hung on the register tree; 3,835 hold buffers; flop clock arrivals 290 to 356 ps at SS"
+shift-l2,0f70ada,2,shift stage,,,7.0,,,9067,74101,23.5,"shift mode: scan_en tree (184 buffers) and 197 shift hold buffers; hold at FF in shift"
+grt-l2a,0f70ada,2,global route,,,,0,,,,,"adjustment 0.25 on M2 to M7; no overflow, 80% of wire on M2 and M3; detailed route stopped in its second pass (22,246 violations after the first)"
+grt-l2,9cd5d52,2,global route,33.3,0.0,10.0,0,,9093,74367,23.5,"adjustment 0.45 M2, 0.35 M3, 0.25 above; func setup at SS and hold at FF on global-route parasitics after repair (223 hold buffers)"

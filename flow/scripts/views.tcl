@@ -110,7 +110,6 @@ switch $view {
             extract_parasitics -ext_model_file $platform/rcx_patterns.rules
             write_spef $views/tenerife_seg_slow.spef
             file copy -force $views/tenerife_seg_slow.spef $views/tenerife_seg_fast.spef
-            file delete tenerife_seg.totCap
         }
     }
 

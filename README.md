@@ -14,36 +14,40 @@ The picture shows the placed trial netlist (run `place-l2`): the five banks alon
 edge, the keep-out in the south-west corner, the queue halves and the loop in the band above
 the banks, and the cluster table in the north-east.
 
-**Status: not signed off.** The design is built and placed, and a first clock tree has been
-built. Routing, GDS and the full sign-off run are still to come, so every layout, timing and power check of the sign-off
-command is open (see `signoff/pending`).
+**Status: not signed off.** The design is placed, its clock tree is built, and global
+routing has no overflow with setup and hold met on its parasitics (run `grt-l2`). Detailed
+routing has not finished yet (`runs/first_full_pass.rst`), so no GDS exists and every layout,
+timing and power check of the sign-off command is open (see `signoff/pending`).
+
+**RTL freeze.** The RTL is frozen at commit bb1c5eb, the last commit that changed `rtl/`.
+A later RTL change needs a reason from a report, a review finding or a failing test, given
+in its commit.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, setup slack >= 0 | +26.1 ps after placement (ideal clocks), +41.8 ps after the first clock tree (not routed) | place-l2, cts-l2 |
-| Hold at SS and FF | slack >= 0 | +8.4 ps at FF after the first clock tree and hold repair (not routed) | cts-l2 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, setup slack >= 0 | +7.9 ps after placement (ideal clocks), +42.6 ps after the clock tree, +33.3 ps after global route (estimated parasitics, not extracted) | place-l2b, cts-l2b, grt-l2 |
+| Hold at SS and FF | slack >= 0 | +10.0 ps at FF and +25.0 ps at SS after global route in func; +7.0 ps at FF in shift after the shift stage (not extracted) | grt-l2, shift-l2 |
 | APB clock | 10 ns, asynchronous | constrained, early sign-off PASS | ci |
 | Uncertainty | setup 40 ps, hold 8 ps | in both SDCs, early sign-off `sdc` PASS | ci |
 | Port budgets | rng 500 ps, res 680 ps, APB and irq 5 ns, shift 2.5 ns | early sign-off `sdc` and `constrained` PASS | ci |
-| Modes | func and shift, 8 chains, full scan, clock gates | 8 chains of 889 or 890 flops, 135 clock gates; scan flush passes on the placed netlist | ci, `make scan_flush` |
-| SLVT share | at most 28% of instances | 25.4% of 68,081 placed instances | place-l2 |
+| Modes | func and shift, 8 chains, full scan, clock gates | 8 chains of 889 or 890 flops, 135 clock gates; scan flush passes on the placed netlist of place-l2 | ci, `make scan_flush` |
+| SLVT share | at most 28% of instances | 23.5% of 74,367 instances with taps, 26.1% without (global route); 28.4% without taps at placement | grt-l2, place-l2b |
 | Outline | 1.2:1, 54% starting utilization | 206.4 x 247.6 um die, aspect 1.200, 53.5% | ci |
 | Pins and keep-out | rng west, res east, APB north, 30 x 30 um keep-out | floorplan check pass | ci |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow, held by the floorplan check; not routed yet | ci |
+| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow and held by the floorplan check; global route uses M2 to M7 with no overflow, detailed route not finished | grt-l2 |
 | Static IR drop | 2% per rail | not measured | |
 | Frame latency | at most 32,000 cycles | 18,070 (workload), 30,663 (budget run) | bench |
 | Full frame in one cluster | at most 16,500 cycles | 16,432 | bench |
-| Size | about 50,000 instances | 63,065 cells after synthesis at LANES = 2 | ci |
+| Size | about 50,000 instances | 63,065 cells after synthesis at LANES = 2, 74,367 instances with taps after global route | ci, grt-l2 |
 | Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | not measured (no routed block) | |
-| Stage margins | written, checked against sign-off | written in the specification, not checked | |
+| Stage margins | written, checked against sign-off | written in the specification; the check (`make stage_margins`) needs the routed block | |
 | Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench |
 
-The runs named here are in `runs/runs.csv` with the commit each was made from (40ef82c for
-`place-l2` and `ci`); `bench` is the sign-off bench, coverage and mutant run of CI on the
-same commit. SRAM figures rest on the macros' typical-only Liberty views, so they are
+The runs named here are in `runs/runs.csv` with the commit each was made from; `bench` is
+the sign-off bench, coverage and mutant run of CI. SRAM figures rest on the macros' typical-only Liberty views, so they are
 estimates.
 
 ## Building
@@ -58,6 +62,10 @@ project's sign-off and is configured in `signoff/tenerife_seg.toml`.
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make synth` | technology set-up and ORFS synthesis (`LANES` = 2 by default) |
 | `make place` | floorplan, taps, power grid, global placement, scan stitching, placement |
+| `make grt` | clock tree, the shift stage (scan enable tree and shift hold) and global route |
+| `make gds` | detailed route, fill, the timing ECO, the final database, DEF, netlist and GDS |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for SS and FF, netlists, SDC for each mode |
+| `make signoff` | everything above, then `signoff run` with `--record` and the own checks |
 | `make ci` | what CI runs: model checks, bench with coverage and mutants, the flow through scan stitching, the constraint and floorplan checks, and `signoff run --early` |
 
 `build/` holds every generated file and may be a link to a scratch disk.
@@ -72,22 +80,46 @@ project's sign-off and is configured in `signoff/tenerife_seg.toml`.
 | `tests/cases/` | generated bench vectors |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings, the technology set-up and the OpenROAD stages |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks (below) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the runs table and the record of each run that decided something |
 
+## Own checks
+
+The sign-off command is the project's sign-off. These scripts cover only what it does not
+judge, and `make signoff` runs each of them after it.
+
+| Target | Script | Checks |
+|---|---|---|
+| `check_floorplan` | `scripts/check_floorplan.tcl` | outline, starting utilization, keep-out, pin sides, macro orientation, chains, routing layers (also in CI) |
+| `scan_flush` | `scripts/scan_flush.py` | a pattern shifted through each of the 8 chains of the final netlist |
+| `four_state` | `scripts/four_state.py` | no control output unknown after reset, in Icarus |
+| `check_cells` | `scripts/check_cells.tcl` | SLVT share, every instance from the cell lists, only clock-tree cells on clock nets |
+| `clock_report` | `scripts/clock_report.tcl` | insertion delay and skew of each clock, each mode and corner (a report) |
+| `layer_rc` | `scripts/layer_rc.tcl`, `scripts/layer_rc.py` | per-layer RC against OpenRCX, median 0.9 to 1.1 on M2 to M7 for nets over 20 um, and its calibration |
+| `stage_margins` | `scripts/stage_slacks.tcl`, `scripts/stage_margins.py` | stage margins against sign-off slack, and the 200 worst endpoints at global route within 60 ps |
+
+Each was seen to fail once on a broken input. `check_cells` and `clock_report` have run on the
+global-route database; `layer_rc` and `stage_margins` need the routed block and have not run
+on this design yet. Static IR drop is the sign-off command's own `ir` check, fed at the M9
+straps, which are the block's supply pins, with the macro powers of the specification.
+
 ## Open items
 
-- Routing, ECO stage, GDS and hand-off views are not built yet, so no whole sign-off run has
-  been made. The first clock tree (`runs/cts_prototype.rst`) clocks the 135 gates and the
-  pixel banks apart from the flops, which a designed tree must fix before routing.
-- The scan flush and four-state checks (`make scan_flush`, `make four_state`) pass on the
-  placed netlist. The other own sign-off scripts (SLVT share and cell lists on the routed
-  block, layer RC correlation, stage margins, IR drop) are not written yet.
+- Detailed routing of the first full pass has not finished (`runs/first_full_pass.rst`): the
+  router needs about half an hour a pass on this placement, mostly on M2 and M3 in the dense
+  north band. Fill, the timing ECO, GDS, the hand-off views and the whole sign-off run follow
+  it, and the stages are written and wait for it.
+- The clock arrives at the registers between 290 and 356 ps at SS (66 ps of skew) and at the
+  pixel banks up to 397 ps after global route. Result registers lie up to 45 ps from the mean
+  arrival, which the sign-off command's port-register rule may not allow.
 - Two mutants survive in `seg_cluster_control` (`cluster_count[0]` inverted and
   `state == FINISH` stuck at 1). A proof by `abc pdr` showed that neither changes a value that
   is ever read, because both readers sample `cluster_count` once, two cycles after the end of
   the cluster phase. The proof was run outside the repository and is not kept.
 - The size is over the plan's estimate of 50,000 instances at either lane count (76,186 cells
   at four lanes, 63,065 at two), mostly in the neighbour testers and the ground lanes.
+- Most logic is RVT (46% of instances at placement), not LVT as the specification's
+  technology section plans, because synthesis and repair choose freely among the three
+  flavours of the logic list.
