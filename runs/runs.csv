@@ -10,3 +10,5 @@ cts-l2b,0f70ada,2,clock tree,42.6,0.0,3.3,,,8985,73719,23.7,"test clock leg hung
 shift-l2,0f70ada,2,shift stage,,,7.0,,,9067,74101,23.5,"shift mode: scan_en tree (184 buffers) and 197 shift hold buffers; hold at FF in shift"
 grt-l2a,0f70ada,2,global route,,,,0,,,,,"adjustment 0.25 on M2 to M7; no overflow, 80% of wire on M2 and M3; detailed route stopped in its second pass (22,246 violations after the first)"
 grt-l2,9cd5d52,2,global route,33.3,0.0,10.0,0,,9093,74367,23.5,"adjustment 0.45 M2, 0.35 M3, 0.25 above; func setup at SS and hold at FF on global-route parasitics after repair (223 hold buffers)"
+route-l2a,0f70ada,2,detailed route,,,,0,22246,,,,"stopped in the second pass; 22,246 router violations after the first, mostly M2 and M3"
+route-l2,9cd5d52,2,detailed route,,,,0,5917,,,,"stopped after three passes of about 27 minutes; 4,694 of the violations are M3 shorts, traced to strap-wide via stacks of the power grid"

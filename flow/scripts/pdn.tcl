@@ -87,9 +87,11 @@ foreach x $straps {
 }
 
 # The default cut arrays break the via spacing rules on V6 and V8, so the
-# stacks use a wider cut pitch.
+# stacks use a wider cut pitch. Each stack is two cuts wide: across the whole
+# strap, its M3 to M7 pads on every second row walled off 1.6 um under each
+# strap, and the detailed router was left with 4,700 shorts on M3.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # M8 straps
 # pdngen wants the lowest strap layer of a grid to reach the rails, and M8 runs

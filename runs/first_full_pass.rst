@@ -1,0 +1,112 @@
+First full pass
+===============
+
+This pass took the two-lane netlist of ``ci-l2`` through the stages of ``flow/scripts`` on
+eight threads: floorplan, taps, power grid, global placement, scan stitching, placement,
+clock tree, the new shift stage, global route and detailed route. Detailed routing did not
+converge, so fill, the timing ECO, the final database, GDS, the hand-off views and the
+sign-off run have not run yet. They are written and wait for a routed database.
+
+Clock tree and shift
+--------------------
+
+The first tree of ``cts-l2`` was timed in ``shift`` for the first time at the start of this
+pass. Hold at FF was -210 ps on the APB inputs and -260 ps on the reset synchronizers, with
+-38.7 ns of hold TNS. The clock path showed why::
+
+    154.2  ^ clkbuf_leaf_27_clk/Y (BUFx12_ASAP7_75t_L)
+    156.2  ^ apb_clock_mux/delaybuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+     ...     (14 delay buffers)
+    352.3  ^ apb_clock_mux/mux/Y (AO22x2_ASAP7_75t_L)
+    395.2  ^ apb_bridge/request_word[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+The tree builder took the mux's ``clk`` input for a sink and balanced it with 14 delay
+buffers, so in ``shift`` the APB registers were clocked 235 ps after the core registers'
+mean of 160 ps. The clock-tree stage now takes that input off before the tree and feeds it
+afterwards from the ungated tree net that brings the APB registers nearest the core mean
+(``clknet_2_1_0_clk_regs``, 14.9 ps off at SS).
+
+The same report showed ``scan_en`` driving 7,257 pins from its port without a buffer
+(47 ns of transition delay in ``shift``), because ``func`` holds it constant and no repair
+touches a constant net. The new shift stage (``flow/scripts/shift_hold.tcl``) buffers the
+port, builds its tree with ``repair_design`` under the shift SDC and repairs shift hold.
+Placement now also buffers every other switching port (120 inputs and 102 outputs), and
+the ``clk`` and ``rst_n`` pins, which ``place_pin`` had centred on the die edge, now lie
+inside it.
+
+Global route
+------------
+
+With the platform's flat adjustment of 0.25 on M2 to M7, global routing had no overflow,
+but it left 80% of the wire on M2 and M3 (demand 19.5% and 26.7% of their capacity, M4 to
+M7 under 9%). The detailed router then took 30 minutes for its first pass and ended it with
+22,246 violations, mostly on M2 and M3::
+
+    Viol/Layer     M2     M3     M4
+    Short        1101   5573     50
+    Recheck      4545   2460    401
+    eolKeepOut   4422    495    156
+
+Its second pass was at 40% after another 17 minutes, so the run was stopped. Keeping back
+0.6 of M2 and 0.45 of M3 overflowed where the clock nets' double spacing crosses the
+register file, and the router was still disabling their rule net by net after 90 extra
+iterations. The run kept 0.45 on M2, 0.35 on M3 and 0.25 above, which converged after
+three extra iterations with no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Instances
+   * - Placement (ideal clocks)
+     - +7.9 ps
+     - -12.2 ps (not repaired)
+     - 68,298
+   * - Clock tree
+     - +42.6 ps
+     - +3.3 ps
+     - 73,719
+   * - Shift stage, ``shift``
+     - +2,794.8 ps
+     - +7.0 ps
+     - 74,101
+   * - Global route
+     - +33.3 ps
+     - +10.0 ps
+     - 74,367
+
+The figures are from estimated parasitics (placement or global routes); none is extracted.
+
+Detailed route
+--------------
+
+With the new adjustments the first pass ended with 20,141 violations against 22,246, and the
+next two passes brought them only to 6,380 and 5,917, at 27 minutes a pass. After the third
+pass nearly every violation left was a short on M3::
+
+    Viol/Layer     M2     V3     M3
+    Short          40      0   4694
+    Metal Spacing  34      0    289
+    eolKeepOut    372      0     44
+
+The run was stopped there. The power grid explains a wall on M3 that the global router
+does not see. The rails are joined to the M9 straps by stacked vias, 2,241 for each supply,
+and pdngen filled each crossing with a via array as wide as the strap (``VIA23_1_14``,
+``VIA34_1_14``, 14 cuts across 1.6 um). Their M3 to M7 pads on every second row leave the
+cells under each of the 18 straps almost no vertical M3 to reach their pins. The stacks are
+now two cuts wide (``add_pdn_connect -max_columns 2``). The block's power is not measured
+yet; at an assumed 50 mW a stack carries about 32 uA, and two cuts per level (about 40 ohm a
+stack with the technology set-up's via values) add about 1.3 mV, against 14 mV for the
+specification's 2% drop. The power grid stage passed ``check_power_grid``
+with the narrower stacks, and the stages up to global route were run again on it. Whether
+it clears the M3 shorts is for the next detailed route to show.
+
+Not run
+-------
+
+Fill, the ECO stage, the final database and GDS, ``make views`` on a routed block, the
+sign-off command on a final layout, and the own checks that need a routed block
+(``layer_rc``, ``stage_margins``, ``check_cells`` and ``clock_report`` on the final
+database, ``scan_flush`` and ``four_state`` on the final netlist).
