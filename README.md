@@ -107,10 +107,12 @@ straps, which are the block's supply pins, with the macro powers of the specific
 
 ## Open items
 
-- Detailed routing of the first full pass has not finished (`runs/first_full_pass.rst`): the
-  router needs about half an hour a pass on this placement, mostly on M2 and M3 in the dense
-  north band. Fill, the timing ECO, GDS, the hand-off views and the whole sign-off run follow
-  it, and the stages are written and wait for it.
+- Detailed routing of the first full pass did not converge (`runs/first_full_pass.rst`): it
+  stopped after three passes of about 27 minutes with 5,917 violations, 4,694 of them shorts
+  on M3, traced to the power grid's strap-wide via stacks. The stacks are now two cuts wide,
+  and the next detailed route must show that this clears them. Fill, the timing ECO, GDS,
+  the hand-off views and the whole sign-off run follow it; the stages are written and have
+  not run yet.
 - The clock arrives at the registers between 290 and 356 ps at SS (66 ps of skew) and at the
   pixel banks up to 397 ps after global route. Result registers lie up to 45 ps from the mean
   arrival, which the sign-off command's port-register rule may not allow.
