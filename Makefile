@@ -225,13 +225,24 @@ layer_rc: $(BUILD)/6_final.odb
 		| tee -a $(BUILD)/logs/layer_rc.log
 
 # Endpoint slacks at each stage against sign-off
-# The kit has one RC set, so the final SPEF serves both corners.
+# Sign-off's own parasitics are used once a sign-off run has written them, and
+# the final extraction otherwise. The kit has one RC set, so that one SPEF
+# serves both corners.
 STAGE_DBS := place:3_3_place cts:4_2_shift_hold grt:5_1_grt
-stage_margins: $(BUILD)/6_final.spef
+SIGNOFF_PARASITICS := $(ROOT)/build/signoff/tenerife_seg/parasitics
+ifneq ($(wildcard $(SIGNOFF_PARASITICS)/SS.spef),)
+SPEF_SLOW := $(SIGNOFF_PARASITICS)/SS.spef
+SPEF_FAST := $(SIGNOFF_PARASITICS)/FF.spef
+else
+SPEF_SLOW := $(BUILD)/6_final.spef
+SPEF_FAST := $(BUILD)/6_final.spef
+endif
+
+stage_margins: $(SPEF_SLOW) $(SPEF_FAST)
 	mkdir -p $(BUILD)/margins
 	for entry in $(STAGE_DBS) signoff:6_final; do \
 		stage=$${entry%%:*}; db=$${entry#*:}; \
-		$(STAGE_ENV) STAGE=$$stage INPUT_DB=$(BUILD)/$$db.odb SPEF_SLOW=$< SPEF_FAST=$< \
+		$(STAGE_ENV) STAGE=$$stage INPUT_DB=$(BUILD)/$$db.odb SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
 			SLACK_FILE=$(BUILD)/margins/$$stage.tsv $(OPENROAD) scripts/stage_slacks.tcl || exit 1; \
 	done 2>&1 | tee $(BUILD)/logs/stage_slacks.log
 	python3 scripts/stage_margins.py --place $(BUILD)/margins/place.tsv --cts $(BUILD)/margins/cts.tsv \

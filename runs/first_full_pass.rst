@@ -103,6 +103,43 @@ specification's 2% drop. The power grid stage passed ``check_power_grid``
 with the narrower stacks, and the stages up to global route were run again on it. Whether
 it clears the M3 shorts is for the next detailed route to show.
 
+Port budgets at global route
+----------------------------
+
+The global-route stage read the SDC before any wire was estimated, so its port budgets
+counted from a mean clock arrival of 191 ps at SS instead of 339 ps. On one result path
+(``res_ready`` to ``result_output/used[5]``) that read 39.6 ps of slack against 16.3 ps
+with the wire in. The stage now reads the SDC again after ``estimate_parasitics
+-global_routing``, and the shift stage after its placement estimate, as the clock-tree stage
+already did. The global-route figures above predate this change, and the stages from the
+shift stage on were run again with it.
+
+Own checks
+----------
+
+Each new script was run once on a broken input and failed:
+
+- ``check_cells`` on a copy of the global-route database with a clock buffer swapped to
+  SLVT, 15,354 cells swapped to SLVT, a don't-use inverter on a clock net and a NAND input
+  moved onto ``clk``: ``FAIL slvt_share: 48.87%``, ``FAIL cell_lists``, ``FAIL clock_cells:
+  ... 2 cells outside the clock-tree list, 1 data pin on a clock``, exit 1. On the real
+  database (run ``grt-l2``) every item passes, with 26.1% SLVT without taps.
+- ``clock_report`` on the same copy with ``pclk`` cut from its port: ``No figure: clock pclk
+  reaches no register``, exit 1.
+- ``stage_slacks.tcl`` at the global-route stage on a database without global routes:
+  ``[ERROR FLW-0021] no global routes``. ``stage_margins.py`` on a sign-off table with one
+  tester endpoint edited to -5 ps: ``FAIL grt setup_slow: 1 of 14746 endpoints passing with
+  the margin fail at sign-off``, and on a table cut short: ``FAIL inputs: ... no closing
+  count line``.
+- ``views.tcl`` with a copy of ``func.sdc`` that names ``rng_vaild``: ``1 SDC objects match
+  nothing``, exit 1, and a Liberty run without its SPEF: ``cannot read file``.
+
+With global route standing in for sign-off, the stage-margin dump of ``place-l2b``,
+``cts-l2b`` and ``grt-l2`` showed 1,320 endpoints that passed placement with 60 ps and 1,004
+that passed the clock tree with 40 ps losing more than that margin by global route, the
+worst by 266 ps on the testers' clock-gate enables, whose gate clock is ideal before the
+tree. Whether any of them fails at sign-off needs the routed block.
+
 Not run
 -------
 

@@ -19,9 +19,13 @@ set_macro_extension 2
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # Repair on global-route parasitics
+# The SDC is read again once the wire is in, because the port budgets count
+# from the registers' mean clock arrival. Read before, they counted from
+# 191 ps at SS instead of 339 ps.
 set setup_margin 30
 set hold_margin 10
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design

@@ -12,6 +12,7 @@ set reports $::env(REPORT_DIR)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SHIFT_SDC_FILE)
 report_checks -path_delay min -corner fast -format slack_only -digits 1
 report_tns -min -digits 1
 
