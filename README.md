@@ -100,9 +100,11 @@ judge, and `make signoff` runs each of them after it.
 | `layer_rc` | `scripts/layer_rc.tcl`, `scripts/layer_rc.py` | per-layer RC against OpenRCX, median 0.9 to 1.1 on M2 to M7 for nets over 20 um, and its calibration |
 | `stage_margins` | `scripts/stage_slacks.tcl`, `scripts/stage_margins.py` | stage margins against sign-off slack, and the 200 worst endpoints at global route within 60 ps |
 
-Each was seen to fail once on a broken input. `check_cells` and `clock_report` have run on the
-global-route database; `layer_rc` and `stage_margins` need the routed block and have not run
-on this design yet. Static IR drop is the sign-off command's own `ir` check, fed at the M9
+`check_cells`, `clock_report` and `stage_margins` were each seen to fail once on a broken
+input (`runs/first_full_pass.rst`), as were `scan_flush` and `four_state` earlier; `layer_rc`
+has run only on a small stock design so far and has not yet been seen to fail.
+`check_cells` and `clock_report` have run on the global-route database; `layer_rc` and
+`stage_margins` need the routed block and have not run on this design yet. Static IR drop is the sign-off command's own `ir` check, fed at the M9
 straps, which are the block's supply pins, with the macro powers of the specification.
 
 ## Open items
