@@ -27,20 +27,20 @@ in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, setup slack >= 0 | +7.9 ps after placement (ideal clocks), +42.6 ps after the clock tree, +33.3 ps after global route (estimated parasitics, not extracted) | place-l2b, cts-l2b, grt-l2 |
-| Hold at SS and FF | slack >= 0 | +10.0 ps at FF and +25.0 ps at SS after global route in func; +7.0 ps at FF in shift after the shift stage (not extracted) | grt-l2, shift-l2 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, setup slack >= 0 | +7.9 ps after placement (ideal clocks), +42.6 ps after the clock tree, +32.1 ps after global route (estimated parasitics, not extracted) | place-l2b, cts-l2b, grt-l2b |
+| Hold at SS and FF | slack >= 0 | +9.9 ps at FF and +25.0 ps at SS after global route in func; +7.0 ps at FF in shift after the shift stage (not extracted) | grt-l2b |
 | APB clock | 10 ns, asynchronous | constrained, early sign-off PASS | ci |
 | Uncertainty | setup 40 ps, hold 8 ps | in both SDCs, early sign-off `sdc` PASS | ci |
 | Port budgets | rng 500 ps, res 680 ps, APB and irq 5 ns, shift 2.5 ns | early sign-off `sdc` and `constrained` PASS | ci |
 | Modes | func and shift, 8 chains, full scan, clock gates | 8 chains of 889 or 890 flops, 135 clock gates; scan flush passes on the placed netlist of place-l2 | ci, `make scan_flush` |
-| SLVT share | at most 28% of instances | 23.5% of 74,367 instances with taps, 26.1% without (global route); 28.4% without taps at placement | grt-l2, place-l2b |
+| SLVT share | at most 28% of instances | 23.5% of 74,389 instances with taps after global route, 26.1% without taps on grt-l2; 28.4% without taps at placement | grt-l2b, grt-l2, place-l2b |
 | Outline | 1.2:1, 54% starting utilization | 206.4 x 247.6 um die, aspect 1.200, 53.5% | ci |
 | Pins and keep-out | rng west, res east, APB north, 30 x 30 um keep-out | floorplan check pass | ci |
-| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow and held by the floorplan check; global route uses M2 to M7 with no overflow, detailed route not finished | grt-l2 |
+| Routing layers | signals M1 to M7, power M8 and M9 | set in the flow and held by the floorplan check; global route uses M2 to M7 with no overflow, detailed route not finished | grt-l2b |
 | Static IR drop | 2% per rail | not measured | |
 | Frame latency | at most 32,000 cycles | 18,070 (workload), 30,663 (budget run) | bench |
 | Full frame in one cluster | at most 16,500 cycles | 16,432 | bench |
-| Size | about 50,000 instances | 63,065 cells after synthesis at LANES = 2, 74,367 instances with taps after global route | ci, grt-l2 |
+| Size | about 50,000 instances | 63,065 cells after synthesis at LANES = 2, 74,389 instances with taps after global route | ci, grt-l2b |
 | Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | not measured (no routed block) | |
 | Stage margins | written, checked against sign-off | written in the specification; the check (`make stage_margins`) needs the routed block | |
 | Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | bench |
@@ -112,7 +112,8 @@ straps, which are the block's supply pins, with the macro powers of the specific
 - Detailed routing of the first full pass did not converge (`runs/first_full_pass.rst`): it
   stopped after three passes of about 27 minutes with 5,917 violations, 4,694 of them shorts
   on M3, traced to the power grid's strap-wide via stacks. The stacks are now two cuts wide,
-  and the next detailed route must show that this clears them. Fill, the timing ECO, GDS,
+  and global route on them has no overflow (run `grt-l2b`); the next detailed route must
+  show that this clears the shorts. Fill, the timing ECO, GDS,
   the hand-off views and the whole sign-off run follow it; the stages are written and have
   not run yet.
 - The clock arrives at the registers between 290 and 356 ps at SS (66 ps of skew) and at the
