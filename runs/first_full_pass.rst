@@ -72,10 +72,14 @@ three extra iterations with no overflow.
      - +2,794.8 ps
      - +7.0 ps
      - 74,101
-   * - Global route
+   * - Global route (``grt-l2``)
      - +33.3 ps
      - +10.0 ps
      - 74,367
+   * - Global route, two-cut stacks, SDC read after the estimate (``grt-l2b``)
+     - +32.1 ps
+     - +9.9 ps
+     - 74,389
 
 The figures are from estimated parasitics (placement or global routes); none is extracted.
 
