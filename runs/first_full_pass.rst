@@ -103,9 +103,11 @@ cells under each of the 18 straps almost no vertical M3 to reach their pins. The
 now two cuts wide (``add_pdn_connect -max_columns 2``). The block's power is not measured
 yet; at an assumed 50 mW a stack carries about 32 uA, and two cuts per level (about 40 ohm a
 stack with the technology set-up's via values) add about 1.3 mV, against 14 mV for the
-specification's 2% drop. The power grid stage passed ``check_power_grid``
-with the narrower stacks, and the stages up to global route were run again on it. Whether
-it clears the M3 shorts is for the next detailed route to show.
+specification's 2% drop. The power grid stage passed ``check_power_grid`` with the
+narrower stacks, and the stages up to global route were run again on it (``grt-l2b``). A
+detailed route on it was started but stopped with the session early in its first pass. At
+30% of that pass it counted 2,097 violations, against 3,496 for ``route-l2`` and 4,251 for
+``route-l2a`` at the same point. Whether the shorts clear is for a complete route to show.
 
 Port budgets at global route
 ----------------------------
