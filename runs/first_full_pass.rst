@@ -105,9 +105,17 @@ yet; at an assumed 50 mW a stack carries about 32 uA, and two cuts per level (ab
 stack with the technology set-up's via values) add about 1.3 mV, against 14 mV for the
 specification's 2% drop. The power grid stage passed ``check_power_grid`` with the
 narrower stacks, and the stages up to global route were run again on it (``grt-l2b``). A
-detailed route on it was started but stopped with the session early in its first pass. At
-30% of that pass it counted 2,097 violations, against 3,496 for ``route-l2`` and 4,251 for
-``route-l2a`` at the same point. Whether the shorts clear is for a complete route to show.
+detailed route on it (``route-l2b``) converged: 492 violations after the third pass, 9
+after the fourth and 0 after the fifth, with 329,110 um of wire, in 91 min 40 s on eight
+threads. Fill, the ECO stage, GDS and sign-off have not run on it yet.
+
+OpenRCX extraction of this routed database (``layer_rc``, 3,578 signal nets over 20 um)
+showed the platform's per-layer values too high: median C ratio up to 1.363 (M6) and R
+1.10 to 1.16 on M2 to M4, 8 of 12 items failing. A fit on the same extraction brings every
+median to 1.000, and fitted on half the nets it held the other half within 0.94 to 1.07. The
+fitted values are not yet in ``flow/tech/layer_rc.csv``, because they change every stage
+from placement on. The check failed as intended with M4 capacitance doubled (M4 C 1.629)
+and on the unrouted global-route database (FLW-0021).
 
 Port budgets at global route
 ----------------------------

@@ -10,7 +10,7 @@ set metals {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set cuts {V1 V2 V3 V4 V5 V6 V7 V8}
 
 # Wire length and vias of each net
-# A via is counted on the cut above its bottom metal (M3 bottom is V3).
+# A via is counted on the cut above its bottom metal, so M3 to M4 is V3.
 set table [open $work/wires.tsv w]
 puts $table [join [concat net type $metals $cuts] "\t"]
 set routed 0
@@ -89,8 +89,9 @@ puts "layer_rc: $routed routed nets written to $work/wires.tsv"
 
 # Extraction
 # The database is never written back, because extract_parasitics changes the
-# router's wires. Via resistance comes from the cut layers stored in the
-# database, which the flow set from the technology set-up.
+# router's wires. OpenRCX takes via resistance from the cut layers stored in
+# the database, which the flow set from the technology set-up, so only the
+# wire part of R is tested.
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 if {[info exists ::env(RCX_RULES)]} {
     set rules $::env(RCX_RULES)

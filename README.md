@@ -41,7 +41,7 @@ in its commit.
 | Frame latency | at most 32,000 cycles | 18,070 (workload), 30,663 (budget run) | bench |
 | Full frame in one cluster | at most 16,500 cycles | 16,432 | bench |
 | Size | about 50,000 instances | 63,065 cells after synthesis at LANES = 2, 74,389 instances with taps after global route | ci, grt-l2b |
-| Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | not measured (no routed block) | |
+| Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | fails with the platform values (C up to 1.363 on M6); fitted values give 1.000, not yet adopted | route-l2b |
 | Stage margins | written, checked against sign-off | written in the specification; the check (`make stage_margins`) needs the routed block | |
 | Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench |
@@ -102,18 +102,17 @@ judge, and `make signoff` runs each of them after it.
 
 `check_cells`, `clock_report` and `stage_margins` were each seen to fail once on a broken
 input (`runs/first_full_pass.rst`), as were `scan_flush` and `four_state` earlier; `layer_rc`
-has run only on a small stock design so far and has not yet been seen to fail.
+was seen to fail with one layer's capacitance doubled, and fails 8 of 12 items on the routed
+block with the platform's layer values (fitted values pass but are not adopted yet).
 `check_cells` and `clock_report` have run on the global-route database; `layer_rc` and
 `stage_margins` need the routed block and have not run on this design yet. Static IR drop is the sign-off command's own `ir` check, fed at the M9
 straps, which are the block's supply pins, with the macro powers of the specification.
 
 ## Open items
 
-- Detailed routing of the first full pass did not converge (`runs/first_full_pass.rst`): it
-  stopped after three passes of about 27 minutes with 5,917 violations, 4,694 of them shorts
-  on M3, traced to the power grid's strap-wide via stacks. The stacks are now two cuts wide,
-  and global route on them has no overflow (run `grt-l2b`); the next detailed route must
-  show that this clears the shorts. Fill, the timing ECO, GDS,
+- Detailed routing first stopped at 5,917 violations, 4,694 of them M3 shorts from the power
+  grid's strap-wide via stacks. With two-cut stacks it converged to 0 violations (run
+  `route-l2b`, `runs/first_full_pass.rst`). Fill, the timing ECO, GDS,
   the hand-off views and the whole sign-off run follow it; the stages are written and have
   not run yet.
 - The clock arrives at the registers between 290 and 356 ps at SS (66 ps of skew) and at the
