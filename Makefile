@@ -26,18 +26,19 @@ STAGE_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH) FL
 	SHIFT_SDC_FILE=$(SDC_SHIFT) GUIDE_FILE=$(BUILD)/route.guide \
 	PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
-.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image scan_flush four_state check_cells clock_report views layer_rc stage_margins signoff ci check_floorplan check_constraints early \
+.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image routed_image scan_flush four_state check_cells clock_report views layer_rc layer_rc_fit stage_margins signoff ci check_floorplan check_constraints early \
 	cases bench bench-ci model-check clean FORCE
 all: place
 
 # Input stamps
 # A stamp holds a hash of a stage's inputs and is rewritten only when that hash
 # changes, so a stage reruns when a script, the RTL or the SDC changes and
-# not merely when a date does. Each stamp takes in the one before it.
-# Synthesis takes only the clock period from the SDC.
+# not merely when a date does. Each stamp takes in the one before it. Only the
+# files' contents count, not their paths, so a checkout elsewhere keeps its
+# build. Synthesis takes only the clock period from the SDC.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha1sum $(1); echo '$(2)'; } | sha1sum > $@.new
+	@{ sha1sum $(1) | cut -c1-40; echo '$(2)'; } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
@@ -91,13 +92,13 @@ $(eval $(call stage,4_2_shift_hold,shift_hold.tcl,4_1_cts,$(SDC_SHIFT)))
 $(eval $(call stage,5_1_grt,global_route.tcl,4_2_shift_hold,$(SDC_FUNC)))
 
 $(eval $(call stage,5_2_route,detail_route.tcl,5_1_grt,))
-$(eval $(call stage,5_3_fill,fill.tcl,5_2_route,))
+$(eval $(call stage,5_3_fill,fill.tcl,5_2_route,$(SCRIPTS)/fill_cells.tcl))
 
 # Timing ECO
 # Extraction runs in a session of its own that writes no database, because it
 # drops the detailed router's patches.
 $(STAMPS)/6_1_eco.hash: $(STAMPS)/5_3_fill.hash FORCE
-	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(TECH)/*.tcl $(TECH)/*.txt $(SDC_FUNC),)
+	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/fill_cells.tcl $(TECH)/*.tcl $(TECH)/*.txt $(SDC_FUNC),)
 
 $(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco.hash $(BUILD)/5_3_fill.odb
 	( time $(STAGE_ENV) INPUT_DB=$(BUILD)/5_3_fill.odb SPEF_FILE=$(BUILD)/5_3_fill.spef \
@@ -156,7 +157,12 @@ $(BUILD)/placed.png: $(BUILD)/3_3_place.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/shri
 	QT_QPA_PLATFORM=offscreen INPUT_DB=$< IMAGE=$(BUILD)/placed_full.png $(OPENROAD) $(SCRIPTS)/image.tcl
 	python3 $(SCRIPTS)/shrink_png.py $(BUILD)/placed_full.png $@ 4
 
+$(BUILD)/routed.png: $(BUILD)/6_final.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/shrink_png.py
+	QT_QPA_PLATFORM=offscreen INPUT_DB=$< IMAGE=$(BUILD)/routed_full.png $(OPENROAD) $(SCRIPTS)/image.tcl
+	python3 $(SCRIPTS)/shrink_png.py $(BUILD)/routed_full.png $@ 4
+
 image: $(BUILD)/placed.png
+routed_image: $(BUILD)/routed.png
 
 # Own gate-level checks, on the final netlist
 scan_flush: $(BUILD)/6_final.odb
@@ -223,6 +229,15 @@ layer_rc: $(BUILD)/6_final.odb
 		| tee $(BUILD)/logs/layer_rc.log
 	python3 scripts/layer_rc.py check --work $(BUILD)/layer_rc --layer-rc $(TECH)/layer_rc.tcl --db $< 2>&1 \
 		| tee -a $(BUILD)/logs/layer_rc.log
+
+# New layer RC values fitted to OpenRCX on the routed block, written into the
+# build. Adopting them means copying the file over flow/tech/layer_rc.csv,
+# which reruns every stage from the floorplan.
+layer_rc_fit: $(BUILD)/6_final.odb
+	WORK_DIR=$(BUILD)/layer_rc FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< $(OPENROAD) scripts/layer_rc.tcl 2>&1 \
+		| tee $(BUILD)/logs/layer_rc_fit.log
+	python3 scripts/layer_rc.py calibrate --work $(BUILD)/layer_rc --layer-rc $(TECH)/layer_rc.tcl --db $< \
+		--csv flow/tech/layer_rc.csv --out $(BUILD)/layer_rc/layer_rc.csv 2>&1 | tee -a $(BUILD)/logs/layer_rc_fit.log
 
 # Endpoint slacks at each stage against sign-off
 # Sign-off's own parasitics are used once a sign-off run has written them, and

@@ -30,9 +30,26 @@ set setup_margin 5
 set hold_margin 5
 if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     remove_fillers
+    # Each cell's master and place, and each net's pins, before the repair
+    proc cell_key {inst} {
+        return [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    proc net_key {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        return [lsort $pins]
+    }
     set before [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set before [$inst getName] [cell_key $inst]
+    }
+    set nets_before [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set nets_before [$net getName] [net_key $net]
+        }
     }
 
     global_route -start_incremental
@@ -49,7 +66,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            && [dict get $before $name] eq [cell_key $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -59,11 +76,13 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
         $inst setPlacementStatus PLACED
     }
 
-    # Wires of every net that touches a new, resized or moved cell
+    # Wires of every net that touches a new, resized or moved cell, and of
+    # every net whose pins changed (a removed buffer changes no remaining
+    # cell, only the nets around it)
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_key $inst]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -71,6 +90,15 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
                 dict set touched [$net getName] $net
             }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]} {
+            dict set touched $name $net
         }
     }
     dict for {name net} $touched {
@@ -84,7 +112,8 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     detailed_route \
         -output_drc $reports/eco_route_drc.rpt \
         -verbose 1
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    source $::env(FLOW_SCRIPTS)/fill_cells.tcl
+    filler_placement $fill_cells
     check_placement -verbose
     global_connect
     source $::env(FLOW_SCRIPTS)/check_supply.tcl

@@ -1,8 +1,10 @@
 # OpenRCX extraction of a routed database into one SPEF
 
-read_db $::env(INPUT_DB)
-source $::env(TECH_DIR)/layer_rc.tcl
-set_thread_count $::env(THREADS)
+# The common loader reads the Liberty files first, since the via resistances
+# of the technology set-up, which the extractor takes from the database, are
+# given in their units.
+set input_db $::env(INPUT_DB)
+source $::env(FLOW_SCRIPTS)/load.tcl
 
 # The kit's rules hold one process corner, so one SPEF serves both timing
 # corners. This session writes no database, because extraction drops the

@@ -3,9 +3,8 @@
 set input_db $::env(INPUT_DB)
 source $::env(FLOW_SCRIPTS)/load.tcl
 
-# Fillers only, no decap: decap cells need no routing but were not part of the
-# power plan, and the LVT fillers keep the flavour count unchanged.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+source $::env(FLOW_SCRIPTS)/fill_cells.tcl
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 source $::env(FLOW_SCRIPTS)/check_supply.tcl

@@ -1,4 +1,4 @@
-# Picture of the placed block
+# Picture of a placed or routed block
 # Standard cells are drawn only when a row is at least a pixel high, so the
 # picture is taken at 0.1 um a pixel and shrunk afterwards.
 
