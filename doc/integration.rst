@@ -114,10 +114,12 @@ the same. The range input pins start above it.
 Power
 =====
 
-The block uses M8 (horizontal) and M9 (vertical) for its supply straps, and its supply
-pins are the M9 straps, at most about 40 um apart. The SoC grid must connect to every M9
-strap. Signals use M1 to M7 only, so M8 and M9 above the block are free for the SoC's
-grid as long as it does not short the block's straps.
+The block's supply straps are on M9 (vertical), and its supply pins are the M9 straps, at
+most about 40 um apart. It has no M8 straps, so the M9 straps are joined to one another
+only through the rails: the SoC grid must connect to every M9 strap and carry the current
+across them. Signals use M1 to M7 only. The stacks from the rails to M9 pass through M8,
+so the LEF view obstructs every layer up to M9 over the whole block, and the SoC's wires
+over the block keep to M9 between the block's straps or above.
 
 Static IR drop is held within 2% on each rail, measured from ideal supplies at the block's
 M9 pins. The analysis adds 3 mW for each of the five pixel banks and 1 mW for each of the

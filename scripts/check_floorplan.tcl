@@ -259,8 +259,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Routing layers
-# Signals end on M7. Supply wires run on the M1 and M2 rails and the M8 and M9
-# straps, and anything between is a via landing under 2 um.
+# Signals end on M7. Supply wires run on the M1 and M2 rails and the M9 straps,
+# and anything between is a via landing under 2 um.
 set top [$block getMaxRoutingLayer]
 if {$top != 7} {
     miss "signal routing ends on level $top, not M7"
@@ -277,7 +277,7 @@ foreach net {VDD VSS} {
                 continue
             }
             set layer [[$box getTechLayer] getName]
-            if {$layer ni {M1 M2 M8 M9} && max([$box getDX], [$box getDY]) > 2 * $dbu} {
+            if {$layer ni {M1 M2 M9} && max([$box getDX], [$box getDY]) > 2 * $dbu} {
                 miss "$net strap on $layer at [um [$box xMin]] [um [$box yMin]]"
             }
         }

@@ -116,3 +116,8 @@ workload = "test=workload"
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge takes every transfer up in its setup phase and answers in the access phase, so it never needs the enable"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset within a word is ignored (interface, section Ports: apb_paddr bits 1:0 ignored)"

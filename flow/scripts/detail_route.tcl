@@ -8,7 +8,7 @@ if {![grt::have_routes]} {
     utl::error FLW 8 "the database holds no global routes"
 }
 
-# The supply straps on M8 and M9 and the rails stay as the power grid stage
+# The M9 supply straps and the rails stay as the power grid stage
 # drew them. The kit has no antenna rules, so no diode pass follows.
 detailed_route \
     -output_drc $reports/route_drc.rpt \

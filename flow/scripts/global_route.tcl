@@ -22,15 +22,36 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/grt_con
 # The SDC is read again once the wire is in, because the port budgets count
 # from the registers' mean clock arrival. Read before, they counted from
 # 191 ps at SS instead of 339 ps.
+# On the first routed block (run route-l2b) extraction took a median of
+# 0.7 ps of hold from each endpoint under 30 ps, 9.2 ps at the 99th
+# percentile and up to 22 ps, so the hold margin is 15 ps and not 10.
 set setup_margin 30
-set hold_margin 10
+set hold_margin 15
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold at the macros' inputs
+# There, the losses were largest: 14 to 22 ps at every data, address and
+# control pin of one pixel-bank macro, whose clock arrived later once
+# extracted; 24 of the 35 endpoints left under 5 ps were macro pins. Those
+# pins get 10 ps more hold margin, as hold uncertainty on the macros' clock
+# pins for this repair only.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_clock_pins [get_pins [$inst getName]/clk]
+    }
+}
+if {[llength $macro_clock_pins] != 8} {
+    utl::error FLW 11 "[llength $macro_clock_pins] macro clock pins found, 8 expected"
+}
+set_clock_uncertainty -hold 10 $macro_clock_pins
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+unset_clock_uncertainty -hold $macro_clock_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

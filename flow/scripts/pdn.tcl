@@ -93,24 +93,27 @@ foreach x $straps {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
-# M8 straps
-# pdngen wants the lowest strap layer of a grid to reach the rails, and M8 runs
-# parallel to them, so the M8 straps form a second grid that joins M9 only.
-# They stop at the core edge, so that only the M9 straps become pins, and at
-# the macros, whose grids take the space over them.
-define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width $strap_width -spacing $strap_spacing -pitch 20.0 -offset 5.0
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+# No M8 straps
+# Horizontal M8 straps lie across the rails, and every rail of the other supply
+# under a strap has its stack to M9 pass through it: on the first routed
+# block (run route-l2b) 708 stack vias of one supply sat inside the other's M8
+# straps, sign-off found VDD shorted to VSS, and the deck found V8 cuts of the
+# stacks merged with the straps' own arrays. Cutting those stacks would leave
+# the rails under each strap with no way up, so the grid has no M8 straps.
+# Every rail reaches an M9 strap at least every 40 um, and the M9 straps are the
+# supply pins.
 
 # Macro grids
 # The macros' supply pins are horizontal M4 bars, reached by stacked vias from
-# the M9 straps that cross them.
+# the M9 straps that cross them. Each stack is two cuts wide: as wide as the
+# strap, its M7 pads were 1.5 um long across the M7 direction, and the deck
+# allows 0.64 um (M7.W.2).
 define_pdn_grid -name macros -macro -cells {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64} \
     -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
-# Straps are not trimmed back to their last via, so the M8 pieces in the
-# channels, which each meet one M9 strap, stay in place.
+# Straps are not trimmed back to their last via, so the M9 straps keep their
+# full length from edge to edge.
 file mkdir $::env(REPORT_DIR)
 pdngen -skip_trim -failed_via_report $::env(REPORT_DIR)/pdn_failed_vias.rpt
 

@@ -6,10 +6,26 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
+# Tie cells
+# Synthesis leaves one tie cell for each constant in a module, and one in each
+# lane drove 266 multiplier inputs: its slew, 2.8 ns at SS once routed (run
+# route-l2b), carried on through the multipliers to 576 pins. Each load gets
+# a tie cell of its own beside it.
+set tie_masters [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^TIE(HI|LO)x1_ASAP7_75t_} $master -> level]} {
+        dict set tie_masters $master [expr {$level eq "HI" ? "H" : "L"}]
+    }
+}
+dict for {master port} $tie_masters {
+    repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$master/$port] 0]
+}
+
 # Port buffers and electrical repair
 # Every port that switches gets a buffer of its own next to its pin. The
-# timer skips scan_en and test_mode here because func holds them constant,
-# so the shift stage buffers scan_en.
+# timer skips scan_en, test_mode and scan_out here because func holds them
+# constant, so the shift stage buffers them.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design

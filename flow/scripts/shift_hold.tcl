@@ -23,6 +23,21 @@ set box [$scan_enable getBBox]
 set dbu [$block getDbUnitsPerMicron]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$scan_enable getNet] getName] -buffer_name scan_en_port_buffer \
     -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+
+# test_mode and the chains' outputs are constant in func, so buffer_ports
+# passed them by at placement. Each gets a buffer beside its pin: unbuffered,
+# test_mode's six loads saw a 495 ps slew at SS (run route-l2b).
+foreach name {test_mode scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+              scan_out[7]} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+        utl::error FLW 12 "port $name not found"
+    }
+    set box [$port getBBox]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] \
+        -buffer_name [string map {[ _ ] {}} $name]_port_buffer \
+        -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
