@@ -36,6 +36,20 @@ def read_chains(path):
     return ordered
 
 
+def buffered_from(net, port, drivers):
+    """True if net is the port itself or is driven from it through buffers only (the scan enable tree)."""
+    visited = set()
+    while net != port:
+        if net in visited or net not in drivers:
+            return False
+        visited.add(net)
+        cell, _, pins = drivers[net]
+        if not (cell.startswith(("BUF", "HB")) or cell == "assign"):
+            return False
+        net = pins["A"]
+    return True
+
+
 def trace_chain(chain, drivers):
     """Walk from scan_out back to scan_in and return the flops in shift order and the inversion count."""
     net = f"scan_out[{chain}]"
@@ -58,8 +72,10 @@ def trace_chain(chain, drivers):
             net = pins["A"]
         elif cell.startswith(("BUF", "HB")) or cell == "assign":
             net = pins["A"]
-        elif cell.startswith("AND2") and not flops and "scan_en" in (pins["A"], pins["B"]):
-            net = pins["B"] if pins["A"] == "scan_en" else pins["A"]
+        elif cell.startswith("AND2") and not flops and buffered_from(pins["A"], "scan_en", drivers):
+            net = pins["B"]
+        elif cell.startswith("AND2") and not flops and buffered_from(pins["B"], "scan_en", drivers):
+            net = pins["A"]
         else:
             raise gate_models.NetlistError(f"unexpected {cell} ({instance}) on the chain at net {net}")
     flops.reverse()
