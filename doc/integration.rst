@@ -152,6 +152,12 @@ The Makefile builds every view from a clean checkout into ``build/``. None is co
    * - SDC
      - One file for each mode, ``func`` and ``shift``
 
+Each Liberty view is written by ``write_timing_model`` in a session that loads only its own
+corner, from the final database with that corner's extracted parasitics and an SDC
+without a driving cell on the ports, so the arcs hold the block's own delays only. The
+command leaves out ``set_timing_derate``: the views carry no OCV, and the SoC applies its
+own 5% derate to the paths that cross the block's ports.
+
 Scan and test
 =============
 

@@ -154,6 +154,76 @@ that passed the clock tree with 40 ps losing more than that margin by global rou
 worst by 266 ps on the testers' clock-gate enables, whose gate clock is ideal before the
 tree. Whether any of them fails at sign-off needs the routed block.
 
+Fill, ECO and the first sign-off (route-l2b)
+--------------------------------------------
+
+Fill stopped at once with DPL-0050 (no filler for RVT rows): the rows carry each cell's
+threshold implant, so a gap needs a filler of its neighbours' flavour. The fill list now
+holds all three flavours (``flow/scripts/fill_cells.tcl``); 681,087 fillers went in.
+Extraction then stopped with ORD-0013, since the via resistances of the technology
+set-up are given in Liberty units; it now loads the libraries first.
+
+The ECO stage read the extraction at both corners: +57.5 ps setup at SS and +0.1 ps hold
+at FF, under its 5 ps trigger, so ``repair_timing -hold`` added 8 buffers at one pixel
+bank's address pins. Its ``detailed_route`` then walked the whole die again: the first pass
+took about 25 minutes, and the second was at 40% after 14 minutes with 725 violations,
+so the run was stopped. Net selection was also widened: the stage now routes again every
+net whose pins changed, not only those of new, resized or moved cells, since a removed
+buffer changes no remaining cell.
+
+The sign-off command was then run on the filled ``route-l2b`` database without the ECO
+(final database and GDS written by the final stage's script and the GDS rule of the
+Makefile), in three parts with their own output folders:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Result on route-l2b, filled, no ECO
+   * - slack
+     - setup +57.5 ps at SS; hold -1.2 ps in ``func`` and -1.9 ps in ``shift`` at FF, one
+       endpoint: ``scan_in[0]`` to ``pixel_bank[0].port/label_address[6]`` SI
+   * - electrical
+     - 576 pins over the 320 ps slew limit at SS, worst 2.8 ns; ``scan_out[7:0]`` without a
+       port buffer
+   * - routing, lvs
+     - VDD shorted to VSS on M8
+   * - structure
+     - ``apb_paddr[1:0]`` unread
+   * - drc (windows 0 to 24 of 105 read)
+     - outside the rules that stock blocks break: V8.W.1 and V8.S.1-2 (V8 cuts of rail
+       stacks merged with the M8 straps' arrays), M8.S.1, M7.W.2 (macro stacks 1.5 um
+       across M7), and GCUT.AUX.1, V1.M2.EN.2, M2.A.1 markers on the windows' edges, where
+       a neighbouring cell is cut off
+   * - clocks, constrained, exceptions, sdc, corners, parasitics, size, equiv, crossings,
+       rtl, placement, macros, grid, antenna, power, ir, design, lock
+     - pass
+
+The causes, and what changed (commit ``4e32984``):
+
+- Slew: synthesis left one tie cell for each constant, and in each ground lane one
+  ``TIELOx1`` drove 266 multiplier inputs (2.8 ns at SS, which the timer carried on through
+  the multipliers). Placement now gives every load a tie cell of its own
+  (``repair_tie_fanout``). ``test_mode`` (495 ps, six loads) and ``scan_out[7:0]`` are
+  constant in ``func``, so ``buffer_ports`` had passed them by; the shift stage now buffers
+  them as it does ``scan_en``.
+- Short: the M8 straps lay across the rails, and every rail of the other supply under a
+  strap had its stack to M9 pass through it (708 stack vias inside an M8 strap of the other
+  net). Cutting those stacks would leave the rails under each strap unconnected, so the
+  grid has no M8 straps now; every rail still meets an M9 strap at least every 40 um.
+  The macro stacks are two cuts wide, as the rail stacks already were.
+- Hold: per endpoint, extraction took a median of 0.7 ps of hold from the global-route
+  estimate (endpoints under 30 ps), 9.2 ps at the 99th percentile and up to 22 ps; the worst
+  losses, 14 to 22 ps, were at every input of one pixel-bank macro. The global-route stage
+  now repairs hold to 15 ps, and to 25 ps at the macros' inputs.
+- Layer RC: the fitted values are in ``flow/tech/layer_rc.csv``. With them and the new
+  hold margins, global route (``grt-l2c``, before the grid and tie changes) gave +31.0 ps
+  setup at SS and +14.9 ps hold at FF, with 1,331 hold buffers, against 147 with the old
+  10 ps margin on the same placement.
+- ``apb_paddr[1:0]``: registers sit at word addresses and the interface ignores the byte
+  offset, so both bits are listed as unread inputs with that reason.
+
 Not run
 -------
 
