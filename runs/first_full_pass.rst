@@ -191,11 +191,12 @@ Makefile), in three parts with their own output folders:
      - VDD shorted to VSS on M8
    * - structure
      - ``apb_paddr[1:0]`` unread
-   * - drc (windows 0 to 24 of 105 read)
-     - outside the rules that stock blocks break: V8.W.1 and V8.S.1-2 (V8 cuts of rail
-       stacks merged with the M8 straps' arrays), M8.S.1, M7.W.2 (macro stacks 1.5 um
-       across M7), and GCUT.AUX.1, V1.M2.EN.2, M2.A.1 markers on the windows' edges, where
-       a neighbouring cell is cut off
+   * - drc (105 of 525 windows)
+     - five rules that stock blocks do not break: V8.W.1 (316) and V8.S.1-2 (228), V8 cuts
+       of the rail stacks merged with the M8 straps' own arrays; M8.L.1 (10) and M8.S.1 (8)
+       where stack pads meet an M8 strap's edge; M7.W.2 (119), the macro stacks' M7 pads
+       1.5 um across M7. 24,039 markers in 23 rules that stock blocks break too are not
+       judged
    * - clocks, constrained, exceptions, sdc, corners, parasitics, size, equiv, crossings,
        rtl, placement, macros, grid, antenna, power, ir, design, lock
      - pass

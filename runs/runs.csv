@@ -14,5 +14,5 @@ route-l2a,0f70ada,2,detailed route,,,,0,22246,,,,"stopped in the second pass; 22
 route-l2,9cd5d52,2,detailed route,,,,0,5917,,,,"stopped after three passes of about 27 minutes; 4,694 of the violations are M3 shorts, traced to strap-wide via stacks of the power grid"
 grt-l2b,2688ba7,2,global route,32.1,0.0,9.9,0,,9095,74389,23.5,"two-cut rail stacks (M3 capacity +13% at global route) and the SDC read again after the estimate; func setup at SS, hold at FF 9.9 ps and at SS 25.0 ps; shift hold at FF 7.0 ps (210 buffers)"
 route-l2b,344d6ee,2,detailed route,,,,0,0,,,,"two-cut rail stacks: 0 router violations after five passes, 329,110 um of wire, 91 min 40 s on eight threads; layer RC check on it fails 8 of 12 with the platform values"
-signoff-l2b,de376d2,2,sign-off,57.5,,-1.9,,,,,,"route-l2b filled, without the ECO; the sign-off command in parts: one hold miss (scan_in[0], FF), 576 pins over the slew limit from tie cells, VDD shorted to VSS on M8, drc read on 25 of 105 windows; the other checks that ran pass"
+signoff-l2b,de376d2,2,sign-off,57.5,,-1.9,,,8883,,,"route-l2b filled, without the ECO; the sign-off command in parts: one hold miss (scan_in[0], FF), 576 pins over the slew limit from tie cells, VDD shorted to VSS on M8, drc fails five rules of the grid (V8, M8, M7 width); power 50.4 mW; the other checks that ran pass"
 grt-l2c,pre-4e32984,2,global route,31.0,0.0,14.9,0,,,,,"fitted layer RC, hold margin 15 ps and 25 ps at macro inputs, before the grid and tie-cell changes; hold at SS 34.6 ps; 1,331 hold buffers"
