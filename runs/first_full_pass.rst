@@ -171,6 +171,16 @@ so the run was stopped. Net selection was also widened: the stage now routes aga
 net whose pins changed, not only those of new, resized or moved cells, since a removed
 buffer changes no remaining cell.
 
+Since any routed repair costs a detailed route of the whole die, the ECO stage now first
+swaps cells on short paths to a slower flavour, which keeps footprint and pins and needs
+no routing. On the filled ``route-l2b`` database, aiming at 12 ps, 824 swaps in four rounds
+took the worst hold from +0.1 to +4.0 ps at FF, with setup unchanged at +57.5 ps; the paths
+left under 12 ps have no cell left to swap. Sign-off's hold at the macro pins of this
+database equalled the stage's own (+0.1 ps), so the routed repair now runs only for a miss
+(setup or hold under 0 after the swaps) and then aims at 5 ps. A port path read 6 ps less
+hold in sign-off than in the stage, which times both corners in one session; that is why
+the swaps aim higher.
+
 The sign-off command was then run on the filled ``route-l2b`` database without the ECO
 (final database and GDS written by the final stage's script and the GDS rule of the
 Makefile), in three parts with their own output folders:

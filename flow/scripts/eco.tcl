@@ -22,13 +22,86 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
     > $reports/eco_before_setup_slow.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_before_hold.rpt
 
-# Repair
-# Only endpoints under the sign-off limit are touched. New and resized cells
-# are legalized between the fillers' old places, and only the nets whose pins
-# changed are routed again.
-set setup_margin 5
-set hold_margin 5
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+# Limits
+# On route-l2b this session's extraction gave the same hold slack as sign-off
+# at the macro pins (+0.1 ps both), but a port path read 6 ps more here than
+# in sign-off, which sets the port budgets with one corner loaded. Swaps,
+# which cost no routing, therefore aim at 12 ps; the routed repair, which
+# costs a detailed route of the whole die, runs only for a miss.
+set swap_hold_target 12
+set setup_margin 0
+set hold_margin 0
+
+# Hold by flavour swaps
+# A cell's slower flavour (SLVT to LVT, LVT to RVT) has the same footprint and
+# pins, so the swap needs no new routing. Cells on the data part of each path
+# under the target are swapped, the launching register too, where the
+# cell's own setup slack is over 50 ps; clock-tree cells and macros never
+# are. Times are in the libraries' unit, ps.
+# This runs in rounds until the target is met or nothing is left to swap,
+# and the routed repair below takes any miss that remains.
+set clock_cells [dict create]
+set file [open $tech/cells_clock.txt]
+foreach line [split [read $file] "\n"] {
+    if {$line ne "" && ![string match "#*" $line]} {
+        dict set clock_cells $line 1
+    }
+}
+close $file
+set slower {SL L L R}
+set swapped 0
+for {set round 1} {$round <= 6 && [lindex [slacks] 1] < $swap_hold_target} {incr round} {
+    # The paths' output pins are gathered first: a slack query updates the
+    # timing and leaves the paths found before it invalid.
+    set outputs {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $swap_hold_target \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[dict exists $clock_cells $master] || [string match fakeram* $master]} {
+                break
+            }
+            lappend outputs [get_full_name $pin]
+        }
+    }
+    set candidates [dict create]
+    foreach name [lsort -unique $outputs] {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] > 50} {
+            set inst [get_cells -of_objects $pin]
+            dict set candidates [get_full_name $inst] [get_property $inst ref_name]
+        }
+    }
+    set count 0
+    dict for {name master} $candidates {
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+            continue
+        }
+        set target $stem[dict get $slower $flavour]
+        if {![dict exists $allowed $target]} {
+            continue
+        }
+        replace_cell $name $target
+        incr count
+    }
+    incr swapped $count
+    lassign [slacks] setup_now hold_now
+    puts [format "ECO swap round %d: %d cells to a slower flavour, setup %.1f ps, hold %.1f ps" \
+              $round $count $setup_now $hold_now]
+    if {$count == 0} {
+        break
+    }
+}
+
+# Routed repair
+# What the swaps left under the limit is repaired with new and resized cells,
+# legalized between the fillers' old places; only the nets whose pins changed
+# are routed again.
+lassign [slacks] setup_mid hold_mid
+if {$setup_mid < $setup_margin || $hold_mid < $hold_margin} {
     remove_fillers
     # Each cell's master and place, and each net's pins, before the repair
     proc cell_key {inst} {
@@ -53,11 +126,12 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     }
 
     global_route -start_incremental
-    if {$setup_before < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+    # Once the die is routed again anyway, the repair aims at 5 ps.
+    if {$setup_mid < 5} {
+        repair_timing -setup -setup_margin 5 -skip_gate_cloning
     }
-    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-        repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 5} {
+        repair_timing -hold -setup_margin 0 -hold_margin 5
     }
 
     # Cells that the repair left alone are locked, so legalization moves only
@@ -121,6 +195,6 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
         utl::error FLW 10 "nets are left unrouted after the ECO"
     }
 } else {
-    puts "ECO: nothing to repair"
+    puts "ECO: no routed repair needed ($swapped flavour swaps)"
 }
 write_db $::env(OUTPUT_DB)
