@@ -145,6 +145,12 @@ Each new script was run once on a broken input and failed:
   tester endpoint edited to -5 ps: ``FAIL grt setup_slow: 1 of 14746 endpoints passing with
   the margin fail at sign-off``, and on a table cut short: ``FAIL inputs: ... no closing
   count line``.
+- ``scan_flush`` failed on the final netlist of ``route-l2b`` with every chain ``trace
+  failed (unexpected AND2x2 ... scan_out_gate_N)``: the chain-tail gate now takes its
+  enable from the buffered ``scan_en`` tree, not the port net. The trace now follows that
+  input through buffers to the port. It then passed on that netlist, and failed on a copy
+  whose chain 0 gate had its enable input moved to a logic net (``FAIL``, 242 mismatches
+  on chain 0, exit 1).
 - ``views.tcl`` with a copy of ``func.sdc`` that names ``rng_vaild``: ``1 SDC objects match
   nothing``, exit 1, and a Liberty run without its SPEF: ``cannot read file``.
 

@@ -16,3 +16,7 @@ grt-l2b,2688ba7,2,global route,32.1,0.0,9.9,0,,9095,74389,23.5,"two-cut rail sta
 route-l2b,344d6ee,2,detailed route,,,,0,0,,,,"two-cut rail stacks: 0 router violations after five passes, 329,110 um of wire, 91 min 40 s on eight threads; layer RC check on it fails 8 of 12 with the platform values"
 signoff-l2b,de376d2,2,sign-off,57.5,,-1.9,,,8883,,,"route-l2b filled, without the ECO; the sign-off command in parts: one hold miss (scan_in[0], FF), 576 pins over the slew limit from tie cells, VDD shorted to VSS on M8, drc fails five rules of the grid (V8, M8, M7 width); power 50.4 mW; the other checks that ran pass"
 grt-l2c,pre-4e32984,2,global route,31.0,0.0,14.9,0,,,,,"fitted layer RC, hold margin 15 ps and 25 ps at macro inputs, before the grid and tie-cell changes; hold at SS 34.6 ps; 1,331 hold buffers"
+place-rel1,4e32984,2,placement,20.4,0.0,-12.6,,,,68689,25.3,"release run from a clean clone; ideal clocks; 656 tie cells, one for each load"
+grt-rel1,4e32984,2,global route,30.1,0.0,15.0,0,,,,,"hold at SS 35.3 ps; 1,348 hold buffers; shift hold at FF 9.3 ps after the shift stage (331 buffers)"
+route-rel1,4e32984,2,detailed route,,,,0,0,,,,"0 router violations after five passes (11,040, 1,102, 508, 2, 0), 327,379 um of wire, 99 min 52 s on eight threads; ECO: +12.9 ps setup and +0.6 ps hold extracted, 12 flavour swaps, no routed repair"
+signoff-rel1,b7c98a4,2,sign-off,12.9,,9.8,,0,9051,69702,25.0,"SIGNOFF FAIL: ir 2.64% (limit 2%) and electrical (98 pins over the slew limit at SS) fail, 26 checks pass; power 50.2 mW; see release_rel1.rst"
