@@ -105,8 +105,12 @@ Misses
 
 - ``ir``: 2.64%. With the M8 straps of route-l2b the same check read 1.99%; they were
   removed because the rail stacks of the other supply passed through them (a VDD-VSS
-  short). The worst points lie between M9 straps, where a rail carries its cells' current
-  up to 20 um. The next grid puts the M9 straps at most about 28 um apart.
+  short). Read from the check's voltage table, the drop on the M1 pins at y = 200 to
+  210 um is 3.3 mV under the M9 strap at x = 41.2 um and climbs to 18.5 mV at x = 56 um,
+  where the rows end at the west edge of a queue half (x = 58.6 um); the next strap, at
+  x = 62.8 um, lies over that macro. Those row segments are fed from one end only, over
+  16 um. The strap placement works per channel and bank, not per row segment; the next
+  grid puts a strap near each end of every row segment.
 - ``electrical``: six pins on the ``test_mode`` net read 571 to 605 ps. The shift stage
   now gives ``test_mode`` a port buffer, but no repair buffers the net behind it, since
   case analysis holds it constant in both modes. The other 92 pins at SS lie between 321
