@@ -122,7 +122,8 @@ Own checks
 ----------
 
 Run on the final database and netlist of rel1, by hand while the sign-off command ran,
-with the Makefile's commands (``make signoff`` then ran them again itself):
+with the Makefile's commands; ``make signoff`` then ran them again itself, with the same
+results, except as noted:
 
 - ``check_cells``: pass; 25.01% SLVT of 69,702 cells without physical-only cells, every
   instance from the lists, only clock-tree cells on the 1,132 clock nets.
@@ -134,7 +135,13 @@ with the Makefile's commands (``make signoff`` then ran them again itself):
   registers on ``clk`` between 249.0 and 314.4 ps (mean 283.4, skew 65.4), the eight
   macros between 282.2 and 323.1 ps, and 93 registers on ``pclk`` at 95.0 to 97.0 ps.
 - ``check_floorplan``: pass (utilization 53.45%, aspect 1.200).
-- ``stage_margins``: see ``signoff/pending``.
+- ``stage_margins``: failed in ``make signoff`` with FLW-0022, because it read the sign-off
+  SPEF with the ``|`` divider named in its header while the names keep the database's
+  slashes (over 1,000 nets not found). Read with the timer's own divider it passes: no
+  endpoint that placement (60 ps), the clock tree (40 ps) or global route (30 ps) passed
+  with its setup margin, or with 10 ps of hold, fails at sign-off; the worst setup
+  degradation from global route is 46.6 ps, and the 200 worst endpoints there lie within
+  49.6 ps of their sign-off slack.
 
 Hand-off views
 --------------

@@ -41,22 +41,13 @@ switch $stage {
         estimate_parasitics -global_routing
     }
     signoff {
-        # A flat layout's SPEF may use another divider, because a slash is
-        # part of its instance names.
+        # The sign-off SPEF names a divider of '|', but its names keep the
+        # database's slashes, so it is read with the timer's own divider: with
+        # '|' set, 1,000 and more nets of the rel1 SPEF matched nothing.
         foreach {corner spef} [list slow $::env(SPEF_SLOW) fast $::env(SPEF_FAST)] {
-            set file [open $spef]
-            set divider /
-            while {[gets $file line] >= 0} {
-                if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-                    break
-                }
-            }
-            close $file
-            sta::set_path_divider $divider
             utl::teeStringBegin
             read_spef -corner $corner $spef
             set spef_messages [utl::teeStringEnd]
-            sta::set_path_divider /
             if {[regexp -all -line {^\[(WARNING|ERROR) STA-\d+\]} $spef_messages] > 0} {
                 utl::error FLW 22 "$spef does not match $input_db"
             }

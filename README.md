@@ -47,7 +47,7 @@ in its commit.
 | Full frame in one cluster | at most 16,500 cycles | 16,432 | rel1 sign-off |
 | Size | about 50,000 instances | 63,057 cells after synthesis at LANES = 2; 69,702 placed cells without fill and taps | rel1 |
 | Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | all 12 pass on rel1 with the values fitted on route-l2b (0.901 to 1.001) | rel1, `make layer_rc` |
-| Stage margins | written, checked against sign-off | see `signoff/pending` | rel1 |
+| Stage margins | written, checked against sign-off | pass: no endpoint that a stage passed with its margin fails at sign-off; the 200 worst at global route lie within 49.6 ps of sign-off | rel1, `make stage_margins` |
 | Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | rel1 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | rel1 sign-off |
 
@@ -110,8 +110,9 @@ judge, and `make signoff` runs each of them after it.
 `check_cells`, `clock_report` and `stage_margins` were each seen to fail once on a broken
 input (`runs/first_full_pass.rst`), as were `scan_flush` (again after its chain-tail fix)
 and `four_state` earlier, and `layer_rc` with one layer's capacitance doubled. On the
-routed block of rel1 `check_floorplan`, `scan_flush`, `four_state`, `check_cells` and
-`layer_rc` pass, and `clock_report` wrote its reports (`runs/release_rel1.rst`).
+routed block of rel1 `check_floorplan`, `scan_flush`, `four_state`, `check_cells`,
+`layer_rc` and `stage_margins` pass, and `clock_report` wrote its reports
+(`runs/release_rel1.rst`).
 Static IR drop is the sign-off command's own `ir` check, fed at the M9 straps, which are
 the block's supply pins, with the macro powers of the specification.
 
