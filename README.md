@@ -12,14 +12,16 @@ in `doc/plan.rst`, the ports and registers in `doc/interface.rst`.
 
 The picture shows the routed block of the release run (`rel1`): the five pixel banks standing
 along the south edge, the keep-out in the south-west corner, the two queue halves above the
-banks, the cluster table in the north-east, and the logic between and above them; fill is
-grey, and the M9 supply straps are not drawn.
+banks, the cluster table in the north-east, and the logic between and above them. The M9
+supply straps are not drawn.
 
-**Status: not signed off.** `make signoff` was run once from a clean clone (commit
-b7c98a4, run `rel1`): synthesis to GDS, the hand-off views and the sign-off command with
-`--record`. The sign-off command's verdict is @VERDICT@. Setup and hold are met in both
-modes at every corner on extracted parasitics; the misses are listed in `signoff/pending`
-and `runs/release_rel1.rst`.
+**Status: not signed off.** `make signoff` was run once from a clean clone (commits
+4e32984 to b7c98a4, run `rel1`): synthesis to GDS, the hand-off views and the sign-off command with
+`--record`. The sign-off command's verdict was SIGNOFF FAIL: 26 checks pass, among them
+slack (setup and hold in both modes at every corner on extracted parasitics), drc, lvs and
+routing, and two fail, static IR drop (2.64% against 2%) and slew (98 pins at SS). Both
+misses stand in `signoff/pending` with their causes, and `runs/release_rel1.rst` records
+the run.
 
 **RTL freeze.** The RTL is frozen at commit bb1c5eb, the last commit that changed `rtl/`.
 A later RTL change needs a reason from a report, a review finding or a failing test, given
