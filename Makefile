@@ -303,3 +303,7 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Proofs and records kept outside CI
+-include formal/proof.mk
+-include scripts/records.mk
