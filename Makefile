@@ -16,6 +16,7 @@ BUILD := $(ROOT)/build/flow
 TECH := $(ROOT)/build/tech
 STAMPS := $(BUILD)/stamps
 SCRIPTS := $(ROOT)/flow/scripts
+BLOCK_DIR := $(ROOT)/flow/block
 SDC_FUNC := $(ROOT)/constraints/func.sdc
 SDC_SHIFT := $(ROOT)/constraints/shift.sdc
 RTL := $(sort $(wildcard $(ROOT)/rtl/*.sv))
@@ -56,12 +57,12 @@ tech: $(TECH)/done
 SYNTH_DONT_USE = $(shell grep -v '^\#' $(TECH)/cells_dont_use.txt)
 
 $(STAMPS)/synth.hash: $(TECH)/done FORCE
-	$(call stamp,$(RTL) flow/config.mk $(TECH)/cells_dont_use.txt,LANES=$(LANES) $(shell grep -h -- -period $(SDC_FUNC)))
+	$(call stamp,$(RTL) flow/block/config.mk $(TECH)/cells_dont_use.txt,LANES=$(LANES) $(shell grep -h -- -period $(SDC_FUNC)))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(BUILD)/logs
-	( time $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD)/orfs \
+	( time $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_DIR)/config.mk TENERIFE_ROOT=$(ROOT) WORK_HOME=$(BUILD)/orfs \
 		LANES=$(LANES) SDC_FILE=$(SDC_FUNC) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth ) 2>&1 \
 		| tee $(BUILD)/logs/1_synth.log
 	cp $(BUILD)/orfs/results/asap7/tenerife_seg/base/1_2_yosys.v $@
@@ -70,29 +71,29 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
 synth: $(BUILD)/1_synth.v
 
 # Own OpenROAD stages
-# $(1) stage, $(2) script, $(3) previous stage, $(4) further inputs
+# $(1) stage, $(2) script path, $(3) previous stage, $(4) further inputs
 define stage
 $(STAMPS)/$(1).hash: $(if $(3),$(STAMPS)/$(3).hash,$(STAMPS)/synth.hash) FORCE
-	$$(call stamp,$$< $(SCRIPTS)/load.tcl $(SCRIPTS)/$(2) $(TECH)/*.tcl $(TECH)/*.txt $(4),density $(PLACE_DENSITY) margin $(PLACE_SETUP_MARGIN))
+	$$(call stamp,$$< $(SCRIPTS)/load.tcl $(2) $(TECH)/*.tcl $(TECH)/*.txt $(4),density $(PLACE_DENSITY) margin $(PLACE_SETUP_MARGIN))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).hash $(if $(3),$(BUILD)/$(3).odb,$(BUILD)/1_synth.v)
 	mkdir -p $(BUILD)/logs
-	( time $(STAGE_ENV) INPUT_DB=$(BUILD)/$(3).odb OUTPUT_DB=$$@ $(OPENROAD) $(SCRIPTS)/$(2) ) 2>&1 \
+	( time $(STAGE_ENV) INPUT_DB=$(BUILD)/$(3).odb OUTPUT_DB=$$@ $(OPENROAD) $(2) ) 2>&1 \
 		| tee $(BUILD)/logs/$(1).log
 endef
 
-$(eval $(call stage,2_1_floorplan,floorplan.tcl,,$(SCRIPTS)/scan_swap.tcl))
-$(eval $(call stage,2_2_tap,tap.tcl,2_1_floorplan,))
-$(eval $(call stage,2_3_pdn,pdn.tcl,2_2_tap,))
-$(eval $(call stage,3_1_gplace,global_place.tcl,2_3_pdn,$(SDC_FUNC)))
-$(eval $(call stage,3_2_scan,scan_stitch.tcl,3_1_gplace,))
-$(eval $(call stage,3_3_place,place.tcl,3_2_scan,$(SDC_FUNC)))
-$(eval $(call stage,4_1_cts,cts.tcl,3_3_place,$(SDC_FUNC)))
-$(eval $(call stage,4_2_shift_hold,shift_hold.tcl,4_1_cts,$(SDC_SHIFT)))
-$(eval $(call stage,5_1_grt,global_route.tcl,4_2_shift_hold,$(SDC_FUNC)))
+$(eval $(call stage,2_1_floorplan,$(BLOCK_DIR)/floorplan.tcl,,$(SCRIPTS)/scan_swap.tcl))
+$(eval $(call stage,2_2_tap,$(SCRIPTS)/tap.tcl,2_1_floorplan,))
+$(eval $(call stage,2_3_pdn,$(SCRIPTS)/pdn.tcl,2_2_tap,))
+$(eval $(call stage,3_1_gplace,$(SCRIPTS)/global_place.tcl,2_3_pdn,$(SDC_FUNC)))
+$(eval $(call stage,3_2_scan,$(SCRIPTS)/scan_stitch.tcl,3_1_gplace,))
+$(eval $(call stage,3_3_place,$(SCRIPTS)/place.tcl,3_2_scan,$(SDC_FUNC)))
+$(eval $(call stage,4_1_cts,$(SCRIPTS)/cts.tcl,3_3_place,$(SDC_FUNC)))
+$(eval $(call stage,4_2_shift_hold,$(SCRIPTS)/shift_hold.tcl,4_1_cts,$(SDC_SHIFT)))
+$(eval $(call stage,5_1_grt,$(SCRIPTS)/global_route.tcl,4_2_shift_hold,$(SDC_FUNC)))
 
-$(eval $(call stage,5_2_route,detail_route.tcl,5_1_grt,))
-$(eval $(call stage,5_3_fill,fill.tcl,5_2_route,$(SCRIPTS)/fill_cells.tcl))
+$(eval $(call stage,5_2_route,$(SCRIPTS)/detail_route.tcl,5_1_grt,))
+$(eval $(call stage,5_3_fill,$(SCRIPTS)/fill.tcl,5_2_route,$(SCRIPTS)/fill_cells.tcl))
 
 # Timing ECO
 # Extraction runs in a session of its own that writes no database, because it
