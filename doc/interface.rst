@@ -86,11 +86,16 @@ Ports
      - 1
      -
      - APB reset, active low, asserted asynchronously
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+   * - ``apb_psel``, ``apb_pwrite``
      - in
      - 1
      - ``pclk``
      - APB control
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``pclk``
+     - APB control, not read (see APB access)
    * - ``apb_paddr``
      - in
      - 12
@@ -344,12 +349,62 @@ for ``GROUND_BAND``), with no sign extension.
 APB access
 ==========
 
-The slave follows the AMBA 3 APB protocol with ``apb_pready`` and ``apb_pslverr``. Every
-access, to any address, is extended with ``apb_pready`` low until the core domain has
-answered. The number of wait states depends on the phase between the clocks and must not
-be relied on, but ``apb_pready`` rises no later than the eighth ``pclk`` cycle of the
-access phase while both clocks run at their nominal rates. Every access completes exactly
-once, and a write takes effect in the core before ``apb_pready`` rises.
+The slave follows the AMBA 3 APB protocol with ``apb_pready`` and ``apb_pslverr``. The
+bridge takes each transfer up in its setup phase, which it recognizes as a cycle with
+``apb_psel`` high while it has no transfer in hand. It samples ``apb_paddr``,
+``apb_pwrite`` and ``apb_pwdata`` in that cycle and never reads ``apb_penable``.
+
+This rests on three rules that every APB requester keeps (AMBA 3 APB Protocol
+Specification, sections Write transfers, Read transfers and Operating states):
+
+- The setup phase lasts exactly one cycle and is always followed by an access phase with
+  ``apb_penable`` high.
+- ``apb_psel``, ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` stay stable from the setup
+  phase until the access phase ends with ``apb_pready`` high.
+- The cycle after that is either idle (``apb_psel`` low) or the setup phase of the next
+  transfer.
+
+The bridge holds a transfer from the end of its setup phase until the cycle in which it
+drives ``apb_pready`` high, and takes nothing new up while it holds one. Under the rules
+above, the first cycle with ``apb_psel`` high after an idle cycle or a completion is
+therefore always a setup phase, and every transfer is taken up exactly once. Sampling in
+the setup phase sees the same address and data as the access phase would, because the
+requester holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Access
+     - Effect
+     - ``apb_pready``
+   * - ``IRQ_STATUS`` or ``IRQ_ENABLE``
+     - Answered by the bridge. A write takes effect on the clock edge that ends the setup
+       phase, and a read returns the value before that edge
+     - High in the first cycle of the access phase
+   * - Any address while the core reset is seen in the ``pclk`` domain
+     - Refused with ``apb_pslverr`` and ``apb_prdata`` = 0, no effect
+     - High in the first cycle of the access phase
+   * - Any other address
+     - Passed to the core domain at the end of the setup phase. A write takes effect in
+       the core before ``apb_pready`` rises
+     - Low until the core's answer has crossed back, then high for one cycle
+
+The wait states of an access to the core depend on the phase between the clocks and must
+not be relied on, but ``apb_pready`` rises no later than the eighth ``pclk`` cycle of the
+access phase while both clocks run at their nominal rates. ``apb_pready``,
+``apb_prdata`` and ``apb_pslverr`` come from registers (``apb_pready`` is also forced low
+by ``presetn``). ``apb_prdata`` and ``apb_pslverr`` change only on the edge that raises
+``apb_pready`` and under ``presetn``, so they keep their values until the next answer.
+
+A requester that breaks the rules above is not supported. For example, one that keeps
+``apb_psel`` and ``apb_penable`` high for a cycle after the completion would have that
+cycle taken up as a second transfer, and a write would be applied twice. Address or data
+that change after the setup phase are ignored.
+
+The testbench's requester leaves at least one idle cycle between transfers, so a setup
+phase in the cycle right after a completion is covered by the reasoning above and not by
+a simulation run.
 
 An access completes with ``apb_pslverr`` high, ``apb_prdata`` = 0 and no effect in these
 cases:
@@ -361,9 +416,9 @@ cases:
    * - Case
      - Wait states
    * - Unmapped address, read or write
-     - As for any access
+     - As for any access to the core
    * - Write to a ``const`` register while ``STATUS.BUSY`` is 1
-     - As for any access
+     - As for any access to the core
    * - Any access while the core reset is seen in the ``pclk`` domain, including
        ``IRQ_STATUS`` and ``IRQ_ENABLE``
      - None, ``apb_pready`` is high in the first cycle of the access phase
