@@ -5,13 +5,59 @@ Integration notes
 Tenerife-SEG is one flat ASAP7 block (``tenerife_seg``) for one near-field flash head. It
 takes range columns from the adjacent lidar DSP on the west edge, sends the label image
 and cluster records to the perception interconnect on the east edge, and is set up by
-software over APB on the north edge. The SoC has four of them, one per head. The outline
-is a rectangle of height to width 1.2:1, about 193 x 231 um of core at the first
-estimate. The LEF gives the final figure.
+software over APB on the north edge. The SoC has four of them, one per head.
 
-Figures in this note that depend on the SRAM macros (power, IR drop, the macros' timing)
-are estimates, because the macros have typical-only Liberty views. Sign-off derates them
-by 10%.
+The figures in this note are those of the release run rel1 (run record Release run rel1)
+unless another run is named. Figures that depend on the SRAM macros (power, IR drop, the
+macros' timing) are estimates, because the macros have typical-only Liberty views.
+Sign-off derates the macros' cell delays by 10%.
+
+Rel1 did not sign off. Static IR drop (2.64% against 2%) and slew (98 pins over the
+320 ps limit at SS) fail, and every other check of the sign-off command passes.
+
+Outline and pins
+================
+
+The die is a rectangle of 206.388 x 247.59 um (51,100 um2, height to width 1.1996). The
+floorplan derives it from the synthesized netlist at 54% starting utilization, counting
+cells, taps and macros over a core set in by 1.08 um on every side. In rel1 the placed
+block read 53.45% at the start and 55.1% once routed. The sign-off limits now hold the die
+area between 50,600 and 51,600 um2 and the aspect between 1.19 and 1.21, so a change that
+moves the outline out of that window fails sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 10 34
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position in rel1
+   * - West
+     - ``rng_*`` (67)
+     - M4
+     - y = 128.8 to 135.1 um, above the keep-out
+   * - East
+     - ``res_*`` (67)
+     - M4
+     - y = 112.5 to 118.8 um
+   * - North
+     - ``pclk``, ``presetn``, ``apb_*``, ``irq`` (84)
+     - M5
+     - x = 91.2 to 99.1 um, west of the clock
+   * - North
+     - ``clk``, ``rst_n``
+     - M5
+     - x = 102.2 and 104.2 um, centre of the edge
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
+     - M5
+     - x = 184.6 to 186.2 um, east of the bank row
+
+Pins are 24 nm wide and 84 nm deep (``clk`` and ``rst_n`` 300 nm), at least two tracks
+apart, and each bus keeps its bit order. The pin placer packed every group tightly inside
+its allowed span, so the positions above come from rel1 and can move with the next
+placement. The LEF gives the current ones.
 
 Clocks
 ======
@@ -34,6 +80,10 @@ Clocks
 of the core waits a fixed 24 ``clk`` cycles for the APB side to see it before it clears
 its handshake state. In ``test_mode`` the APB logic is clocked from ``clk``, so scan has
 one clock.
+
+In rel1 at SS, the 7,024 registers on ``clk`` see the clock 249.0 to 314.4 ps after the
+``clk`` pin (mean 283.4 ps), the eight macros 282.2 to 323.1 ps, and the 93 registers on
+``pclk`` 95.0 to 97.0 ps after the ``pclk`` pin.
 
 Resets
 ======
@@ -98,9 +148,15 @@ Ports and budgets
      - 5 fF
      - East of the bank row
 
-Inputs are assumed driven by ``BUFx2_ASAP7_75t_L``. Every stream port connects straight
-to a register inside the block, so the budgets leave 0.71 ns inside on ``rng_*`` and
-0.53 ns on ``res_*`` after the 40 ps setup uncertainty. The stream handshakes and the
+Inputs are assumed driven by ``BUFx2_ASAP7_75t_L``. Every stream port reaches a register
+inside the block through one port buffer (``BUFx4_ASAP7_75t_L``), so the budgets leave
+0.71 ns inside on ``rng_*`` and 0.53 ns on ``res_*`` after the 40 ps setup uncertainty.
+
+The budgets count from the clock as it arrives at the block's registers, not at the
+``clk`` pin. The SDC takes each port's delay against the clock pin of a register whose
+arrival is nearest the mean (283.4 ps after the ``clk`` pin at SS in rel1), and every
+register at a port sits within 34.6 ps of that mean. The SoC should balance the clock of
+the DSP and of the interconnect against this arrival. The stream handshakes and the
 register map are specified in the interface document.
 
 Keep-out
@@ -109,61 +165,118 @@ Keep-out
 A 30 x 30 um area at the die's south-west corner is kept for the SoC's process and
 temperature monitor. The block places no cells there and routes nothing on M1 to M4 over
 it. The SoC can route signals across it from M5 up, and the block's own signals may do
-the same. The range input pins start above it.
+the same. The first M9 straps of both supplies (x = 12.68 and 16.28 um) run over it from
+the south edge. The range input pins start above it.
+
+The LEF view of rel1 does not show the keep-out. It obstructs every layer over the whole
+outline, keep-out included (see Hand-off views), so the SoC must take the area from this
+note until the abstract leaves it open.
 
 Power
 =====
 
-The block's supply straps are on M9 (vertical), and its supply pins are the M9 straps, at
-most about 40 um apart. It has no M8 straps, so the M9 straps are joined to one another
-only through the rails: the SoC grid must connect to every M9 strap and carry the current
-across them. Signals use M1 to M7 only. The stacks from the rails to M9 pass through M8,
-so the LEF view obstructs every layer up to M9 over the whole block, and the SoC's wires
-over the block keep to M9 between the block's straps or above.
+The block's supply straps are on M9 (vertical), and its supply pins are those straps. In
+rel1 each supply has nine straps, 1.6 um wide and 21.5 to 25.2 um apart, running the full
+height of the die. There are no M8 straps, because the stacks from the rails of one supply
+passed through the M8 straps of the other and shorted VDD to VSS (run route-l2b). The M9
+straps are therefore joined to one another only through the rails, and the SoC grid must
+connect to every M9 strap and carry the current across them. Signals use M1 to M7 only.
 
 Static IR drop is held within 2% on each rail, measured from ideal supplies at the block's
 M9 pins. The analysis adds 3 mW for each of the five pixel banks and 1 mW for each of the
-three 256-word macros to their Liberty power. In a hierarchy the drops of the levels add,
-so the 2% is shared out: if the SoC holds the whole path from bump to cell to 2%, the chip
-grid down to these pins gets one share and the block the other (for example 1% each),
-and the block must then be analysed again against its share.
+three 256-word macros to their Liberty power. Rel1 reads 50.2 mW on the bench workload,
+36.4 mW of it in the macros, and 2.64% of drop on VDD and VSS. The worst drop is at row
+segments that end at the west edge of a queue half and are fed from one strap over 16 um.
+In a hierarchy the drops of the levels add, so the 2% is shared out: if the SoC holds the
+whole path from bump to cell to 2%, the chip grid down to these pins gets one share and
+the block the other (for example 1% each), and the block must then be analysed again
+against its share.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout into ``build/``. None is committed.
+``make views`` builds every view from the final database into ``build/views/``. The
+extraction runs once, and each Liberty view is written in an OpenROAD session of its own.
+None of the views is committed. Rel1 built all of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 26 60
 
    * - View
+     - File
      - Content
    * - GDS
-     - Final layout
+     - ``tenerife_seg.gds``
+     - Final layout, streamed by KLayout from the final DEF with the cell layouts of all
+       three flavours
    * - LEF
-     - Abstract with the outline, pins, the keep-out and the routing blockages
+     - ``tenerife_seg.lef``
+     - Abstract: outline, 238 signal pins, VDD and VSS as the M9 straps, obstructions
    * - Liberty
-     - Timing model at SS (0.63 V, 100 C) and at FF
+     - ``tenerife_seg_slow.lib``, ``tenerife_seg_fast.lib``
+     - Timing model at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C), ``func`` mode
    * - Netlist
-     - Final Verilog netlist with the scan chains stitched
+     - ``tenerife_seg.v``, ``tenerife_seg_physical.v``
+     - Flat final netlist with the scan chains stitched, without and with the taps and
+       fillers
    * - SPEF
-     - Extracted parasitics at SS and at FF
+     - ``tenerife_seg_slow.spef``, ``tenerife_seg_fast.spef``
+     - Extracted parasitics of every signal net, coupling included
    * - SDC
-     - One file for each mode, ``func`` and ``shift``
+     - ``tenerife_seg_func.sdc``, ``tenerife_seg_shift.sdc``
+     - Constraints of each mode as the final database resolves them
 
-Each Liberty view is written by ``write_timing_model`` in a session that loads only its own
-corner, from the final database with that corner's extracted parasitics and an SDC
-without a driving cell on the ports, so the arcs hold the block's own delays only. The
-command leaves out ``set_timing_derate``: the views carry no OCV, and the SoC applies its
-own 5% derate to the paths that cross the block's ports.
+What each view leaves out:
+
+- The GDS has no SRAM layout. The platform's macros are abstracts only, so their cells
+  stay empty and the SoC must merge the macro layouts.
+- The LEF obstructs M1 to M9 and the threshold implant layers over the whole outline
+  (``write_abstract_lef -bloat_occupied_layers``), because obstructions drawn shape by
+  shape came to 10 to 65 MB. It therefore leaves no room for SoC wiring over the block and
+  does not show the keep-out. It carries no antenna data, since the kit has no antenna
+  rules.
+- The plain netlist leaves out the taps (7,239) and fillers, which have no simulation
+  model. The physical netlist keeps them for LVS. Both are flat.
+- The two SPEF files are the same extraction. The kit's OpenRCX rules hold one process
+  corner, so FF is a copy of SS. Coupling under 0.1 fF is grounded.
+- The SDC views name internal pins (the reference registers of the port delays), so they
+  go with the netlist and SPEF and not with the Liberty view. They keep the 5% OCV and the
+  10% SRAM derates.
+
+The Liberty views need more care. Each session loads only its own corner's libraries,
+because with both corners loaded ``write_timing_model`` gave the fast view the slow
+corner's clock-to-output delays. It reads the final database, that corner's SPEF and the
+``func`` SDC, and while the SDC is read, ``set_driving_cell`` is replaced by a command that
+does nothing and counts its calls (rel1 logs one skipped call, the line that sets the
+driver on every input). The model maker would otherwise count a port's driving cell into
+every arc from that port, and the clock port's into every arc of the model, while the SoC
+counts its own drivers against the pin capacitance that the model lists. The model maker
+itself sets the port delays, the port loads and every ``set_timing_derate`` aside while it
+builds the model. As a result:
+
+- Input setup and hold checks against ``clk`` and ``pclk`` are single values taken at an
+  ideal input edge, and clock-to-output arcs are tables over the output load (1.4 to
+  184 fF).
+- The clock insertion delay is given as ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` on ``clk``: 204 to 315 ps at SS and 128 to 198 ps at FF in rel1.
+- The views hold no OCV and no SRAM derate. The SoC applies its own 5% derate to the paths
+  that cross the block's ports, and treats the macro paths behind them as estimates.
+- Only the ``func`` mode is modelled. ``test_mode``, ``scan_en`` and ``scan_out`` have no
+  arcs, because case analysis holds them constant, and ``scan_in`` has arcs from its
+  ``func`` budget. Scan shift is timed from the netlist, SPEF and ``shift`` SDC.
+- ``apb_penable`` and ``apb_paddr[1:0]`` have no arcs, because no logic reads them.
+  ``rst_n`` and ``presetn`` have a setup arc from their 1.25 ns wire bound and no removal
+  check.
+- The views hold no power or leakage figures.
 
 Scan and test
 =============
 
 The block has full scan on 8 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at
 100 MHz on ``clk``. Only the reset synchronizer flops are left off the chains. Each chain
-tail is gated with ``scan_en``, so ``scan_out`` is 0 whenever ``scan_en`` is 0.
+tail is gated with ``scan_en``, so ``scan_out`` is 0 whenever ``scan_en`` is 0. In rel1 the
+chains hold 889 or 890 flops each.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +296,7 @@ tail is gated with ``scan_en``, so ``scan_out`` is 0 whenever ``scan_en`` is 0.
      - ``clk`` at 10 ns only
 
 The SoC must tie or drive ``test_mode`` and ``scan_en`` to 0 in functional operation. The
-chain order is written by the scan step of the build.
+chain order is written by the scan step of the build (``build/flow/scan_chains.txt``).
 
 Software sequence
 =================
@@ -206,3 +319,259 @@ from step 2, and after ``presetn`` alone from step 3.
 ``STATUS.SOF_ERROR`` shows that the DSP sent beats outside a frame or restarted a frame
 early. ``DROPPED``, ``EXHAUSTED`` and ``TRUNCATED`` show that a frame's clustering was cut
 short by the queue, the 255 labels or the cycle budget.
+
+The flow for the next block
+===========================
+
+This section is for the owner of the next block on this node. The technology set-up, the
+stage scripts and the own checks are meant to be kept, and a block brings its own
+settings, constraints and sign-off configuration.
+
+Technology set-up
+-----------------
+
+``flow/tech/make_tech.py`` reads the installed ASAP7 platform (its ``config.mk``, tech and
+cell LEFs, NLDM Liberty files and ``make_tracks.tcl``) and writes ``build/tech/``. It
+checks what it writes and writes nothing if any check fails: every listed cell must exist
+in its flavour's LEF and in the Liberty at SS, TT and FF, the don't-use list must hold
+every pattern of the platform and each pattern must match a cell, M1 to M9 must be routing
+layers and V1 to V8 cut layers, the site must be the same in all three flavours, and no
+routing range may be wider than the platform's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Content
+   * - ``site.tcl``
+     - Site ``asap7sc7p5t`` (0.054 x 0.27 um), the tech LEF, signal layers M1 to M7, power
+       layers M8 and M9
+   * - ``tracks.tcl``
+     - The platform's ``make_tracks`` lines for M1 to M9, unchanged
+   * - ``routing.tcl``
+     - ``set_routing_layers -signal M2-M7 -clock M4-M7``
+   * - ``layer_rc.tcl``
+     - ``set_layer_rc`` and ``set_wire_rc`` from ``flow/tech/layer_rc.csv``
+   * - ``cells_*.txt``
+     - The cell lists below
+
+Every stage sources ``load.tcl``, which marks every library cell outside the logic,
+clock, hold and physical lists, and every cell that matches a don't-use pattern, as
+don't-use. The resizer, the tree builder and hold repair can then reach only listed cells.
+While the clock nets are built, the clock tree stage also bars every cell outside the
+clock-tree list.
+
+Cell lists
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - List
+     - Cells
+     - Why
+   * - Don't-use
+     - The platform's ``*x1p*``, ``*xp*``, ``SDF*`` and ``ICG*``, and our ``DFFHQx4``,
+       ``DFFL*`` and ``DHL*``
+     - Yosys maps every flop to ``DFFHQx4``, which has no scan twin. Every register is on
+       the rising edge. The design holds no latch, and ``DLL`` stays free for scan
+       lockups
+   * - Logic
+     - Every SS cell of LVT, RVT and SLVT less the don't-use cells (117 of each flavour),
+       with ``SDFHx*`` added back
+     - The scan flops are barred from the optimizers but placed by name by the scan swap
+   * - Clock tree
+     - LVT ``BUFx*``, ``INVx*``, ``CKINVDCx*`` and ``ICGx*``, and ``AO22x2_ASAP7_75t_L``
+       (42 cells)
+     - One flavour on the clock network. The clock gates are placed by name by their
+       wrapper, and the AO22 is the test clock mux
+   * - Hold
+     - ``BUFx2``, ``BUFx3`` and ``BUFx4`` in LVT and RVT
+     - Small buffers without SLVT. The list sits inside the logic list, so hold repair is
+       not restricted to it. In rel1 every hold buffer is ``BUFx2_ASAP7_75t_R``
+   * - Physical
+     - ``TAPCELL``, ``FILLER``, ``FILLERxp5`` and ``DECAPx*`` in all three flavours
+     - Placed by the tap and fill stages. Taps are LVT. Fillers come in all three
+       flavours, because a gap takes a filler of its neighbours' threshold implant.
+       Decaps are listed but not placed
+
+The flavour policy that the flow carries out with these lists (LVT for flops and the clock
+network, the logic left free, power recovery at placement holding SLVT under its cap) is
+given in the specification, section Timing and cells. In rel1, ``make check_cells`` found
+all 752,446 instances (fillers, taps and the eight macros included) in the lists, only
+clock-tree cells on the 1,132 clock nets, and SLVT at 25.0% of 69,702 cells.
+
+Tracks and layers
+-----------------
+
+The tracks are the platform's. The set-up routes signals on M2 to M7, because M1 carries
+the cells' pins and rails, and clocks on M4 to M7, which is the platform's own range. M8
+and M9 are kept for the power grid, and on this block only M9 is used. The global route
+stage keeps more capacity back on the low layers than the platform does (0.45 on M2, 0.35
+on M3, 0.25 on M4 to M7), because with 0.25 everywhere the router put 80% of the wire on
+M2 and M3 and detailed routing stalled on them (run grt-l2a). Pins go on M4 and M5.
+
+Layer RC
+--------
+
+The per-layer resistance and capacitance used before detailed routing come from
+``flow/tech/layer_rc.csv``, which names the source of every row. M2 to M7 and the two
+``set_wire_rc`` rows are fitted to OpenRCX on the first routed block (run route-l2b, 3,578
+signal nets and 395 clock nets over 20 um). M1 keeps the platform's values (its
+capacitance is a placeholder, and M1 carries little routing), M8 and M9 take their
+resistance from the platform's extraction rules, and the vias keep the platform's values.
+
+The platform's own values, fitted on other designs, read too high on route-l2b: the median
+capacitance ratio reached 1.363 on M6 and resistance 1.10 to 1.16 on M2 to M4, and 8 of
+the 12 checks failed. The fit solves each layer's R and C by least squares on every net's
+relative error, so a short net weighs as much as a long one, and then scales each layer
+until the median ratio of the nets that it carries is 1. Fitted on half of the nets, it
+held the other half within 0.94 to 1.07. Rel1 was built with the fitted values from the
+floorplan on, and ``make layer_rc`` on its routed block passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Layer
+     - R, platform (ohm/um)
+     - R, fitted (ohm/um)
+     - C, platform (fF/um)
+     - C, fitted (fF/um)
+     - Median R ratio, rel1
+     - Median C ratio, rel1
+   * - M2
+     - 46.23
+     - 30.92
+     - 0.1845
+     - 0.1470
+     - 1.000
+     - 0.973
+   * - M3
+     - 36.33
+     - 32.06
+     - 0.1540
+     - 0.1624
+     - 1.000
+     - 0.999
+   * - M4
+     - 20.31
+     - 18.09
+     - 0.1894
+     - 0.1484
+     - 1.000
+     - 0.996
+   * - M5
+     - 19.30
+     - 19.05
+     - 0.1716
+     - 0.1474
+     - 1.000
+     - 0.989
+   * - M6
+     - 11.86
+     - 11.96
+     - 0.1761
+     - 0.1120
+     - 1.000
+     - 0.974
+   * - M7
+     - 12.53
+     - 12.61
+     - 0.1470
+     - 0.1243
+     - 1.001
+     - 0.901
+
+A ratio is the estimate over the OpenRCX value, with each net counted on the layer that
+carries most of its wire. Note that M7 capacitance sits at 0.901 over only 16 nets, right
+at the edge of the window. The full figures are in the run record Correlation and
+margins, run rel1.
+
+What a new block changes
+------------------------
+
+A new block brings its own ``flow/block/`` (``config.mk`` for synthesis, ``floorplan.tcl``
+for outline, macros, pins and keep-out), its own SDC in ``constraints/`` and its own
+sign-off configuration and limits in ``signoff/``. It keeps the technology set-up, the
+layer RC until its own routed block says otherwise, the stage scripts with their margins,
+and the own checks.
+
+The stage scripts are not yet free of this block. In rel1 they still name these objects,
+which the next block must move into ``flow/block/`` or change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - What names this block
+   * - ``flow/scripts/load.tcl``, ``views.tcl``
+     - The three SRAM macros' Liberty and LEF files, ``link_design tenerife_seg`` and the
+       view file names
+   * - ``flow/scripts/pdn.tcl``
+     - The strap positions, found from the ``fakeram7_2048x39`` banks
+   * - ``flow/scripts/cts.tcl``
+     - The test clock mux ``apb_clock_mux/mux``, the clocks ``clk`` and ``pclk``, and the
+       macros' clock pin name ``clk``
+   * - ``flow/scripts/global_route.tcl``
+     - Exactly eight macro clock pins (FLW-0011 otherwise)
+   * - ``flow/scripts/scan_swap.tcl``, ``scan_stitch.tcl``, ``shift_hold.tcl``
+     - The ports ``scan_en``, ``test_mode`` and ``scan_out``, and eight chains
+   * - ``flow/scripts/place.tcl``
+     - Reports on the bank outputs and the tester registers (reports only)
+   * - ``flow/tech/make_tech.py``
+     - The AO22 of the test clock mux in the clock-tree list, and the reasons for our
+       don't-use patterns
+   * - ``Makefile``
+     - The design name in the ORFS result path, the macro LEFs for KLayout, the view names
+       and the sign-off configuration
+   * - ``scripts/check_cells.tcl``, ``check_floorplan.tcl``
+     - The test clock mux and clock ports, and this block's floorplan and scan targets
+
+Fitting the layer RC again
+--------------------------
+
+The values hold for the wire that this block routes. A new block, or a change that moves
+wire between layers (the routing layers, the layer capacity, a different floorplan), must
+run ``make layer_rc`` on its first routed block. When a median leaves 0.9 to 1.1 on M2 to
+M7, the values are fitted again:
+
+1. ``make layer_rc_fit`` extracts the routed final database with OpenRCX, fits the values
+   and writes ``build/flow/layer_rc/layer_rc.csv``. It prints the old and new values and
+   the medians that the new values give on the same nets.
+2. Copy that file over ``flow/tech/layer_rc.csv`` and commit it. Its first line names the
+   generator, and each fitted row names the database and its hash.
+3. The technology set-up is rebuilt, and since every stage's input stamp holds the
+   set-up's files, every stage from the floorplan on runs again. Synthesis does not,
+   because it reads only the don't-use list.
+4. ``make layer_rc`` on the newly routed block checks the values. The fit is judged on a
+   block routed with it, because the values change placement, repair and routing.
+
+Stage margins
+-------------
+
+The specification, section Stage margins, holds the setup and hold margin of placement,
+clock tree and global route and derives them from what each stage cannot yet see. The
+stage scripts repair against margins of their own (placement 0 ps with ideal clocks, clock
+tree 40 ps setup and 10 ps hold, global route 30 ps setup and 15 ps hold, 25 ps at the
+macros' inputs). The written margins are what ``make stage_margins`` judges.
+
+``make stage_margins`` writes every endpoint's setup slack at SS and hold slack at SS and
+FF from the databases of placement, the clock tree (after the shift stage) and global
+route, and from the final database with the sign-off command's parasitics (or the final
+extraction before a sign-off run has written them). It reads the margins from the specification's table itself. It
+fails when an endpoint that passed a stage with its margin fails at sign-off, when one of
+the 200 worst setup endpoints at global route lies more than 60 ps from its sign-off slack,
+or when an input is missing or cut short.
+
+On rel1 it passes. The largest setup losses to sign-off were 233.6 ps from placement,
+94.4 ps from the clock tree and 46.6 ps from global route, and the 200 worst endpoints at
+global route lay within 49.6 ps of their sign-off slack. Endpoints did lose more than their
+stage's setup margin (1,317 at placement, 228 at the clock tree and 36 at global route),
+but none of them failed at sign-off, because they passed the stage with more slack than
+the margin. The specification raises a margin when this happens, and the margins of rel1
+were not raised, so the next block should expect to revisit them with its first sign-off
+run.
