@@ -53,8 +53,10 @@ foreach inst [$block getInsts] {
 # The builder took the mux's clk input for a sink and put 14 delay buffers in
 # front of it, so in shift the APB registers were clocked 235 ps after the
 # core's. The input is hung on the register tree once it is built.
-set test_clock_pin [[$block findInst apb_clock_mux/mux] findITerm B1]
-$test_clock_pin disconnect
+if {$block_test_clock_mux ne ""} {
+    set test_clock_pin [[$block findInst $block_test_clock_mux] findITerm $block_test_clock_leg]
+    $test_clock_pin disconnect
+}
 
 # Tree
 # The builder puts the ICGs and the test clock mux on a tree of their own,
@@ -70,7 +72,7 @@ clock_tree_synthesis \
 # Leaves of the free register tree
 # A leaf is a net that clocks scan flops and whose drivers up to the clk port
 # are buffers only, so leaves behind a clock gate are left out.
-set clock_root [[$block findBTerm clk] getNet]
+set clock_root [[$block findBTerm $block_core_clock] getNet]
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -159,35 +161,38 @@ read_sdc $::env(SDC_FILE)
 # In shift the APB registers are clocked from clk through the mux, so the leg
 # is fed from the free-tree net whose arrival, plus the mux and the APB tree
 # below it, comes nearest the core registers' mean arrival at the slow corner.
-set core_mean [mean_clock_arrival clk slow]
-set apb_tree [expr {[mean_clock_arrival pclk slow] - [get_property [get_pins apb_clock_mux/mux/A1] arrival_max_rise]}]
-set wanted [expr {$core_mean - $apb_tree}]
-set free_tree {}
-foreach net $leaves {
-    while {![dict exists $free_tree $net]} {
-        dict set free_tree $net 1
-        if {$net eq $clock_root} {
-            break
+if {$block_test_clock_mux ne ""} {
+    set core_mean [mean_clock_arrival $block_core_clock slow]
+    set apb_tree [expr {[mean_clock_arrival $block_func_clock slow] -
+        [get_property [get_pins $block_test_clock_mux/$block_func_clock_leg] arrival_max_rise]}]
+    set wanted [expr {$core_mean - $apb_tree}]
+    set free_tree {}
+    foreach net $leaves {
+        while {![dict exists $free_tree $net]} {
+            dict set free_tree $net 1
+            if {$net eq $clock_root} {
+                break
+            }
+            set net [[[[driver_of $net] getInst] findITerm A] getNet]
         }
-        set net [[[[driver_of $net] getInst] findITerm A] getNet]
     }
+    set best ""
+    foreach net [dict keys $free_tree] {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            set arrival 0.0
+        } else {
+            set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+        }
+        if {$best eq "" || abs($arrival - $wanted) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $wanted)}]
+        }
+    }
+    $test_clock_pin connect $best
+    puts [format "test clock leg on %s: core mean %.1f ps, APB tree %.1f ps, off by %.1f ps" \
+        [$best getName] $core_mean $apb_tree $best_error]
 }
-set best ""
-foreach net [dict keys $free_tree] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-        set arrival 0.0
-    } else {
-        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-    }
-    if {$best eq "" || abs($arrival - $wanted) < $best_error} {
-        set best $net
-        set best_error [expr {abs($arrival - $wanted)}]
-    }
-}
-$test_clock_pin connect $best
-puts [format "test clock leg on %s: core mean %.1f ps, APB tree %.1f ps, off by %.1f ps" \
-    [$best getName] $core_mean $apb_tree $best_error]
 estimate_parasitics -placement
 
 repair_clock_nets
@@ -196,8 +201,11 @@ foreach cell $barred_for_tree {
 }
 detailed_placement
 
-# Setup and hold repair at both corners
+# Electrical, setup and hold repair at both corners
 estimate_parasitics -placement
+set slew_margin 15
+set cap_margin 15
+repair_design_all_nets $::env(SDC_FILE) -slew_margin $slew_margin -cap_margin $cap_margin
 set setup_margin 40
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
@@ -216,7 +224,7 @@ write_db $::env(OUTPUT_DB)
 # report_clock_skew fails here when given -clocks, so it covers every clock.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    report_clock_latency -clocks {clk pclk} -scenes $corner -include_internal_latency -digits 1 \
+    report_clock_latency -clocks [list $block_core_clock $block_func_clock] -scenes $corner -include_internal_latency -digits 1 \
         > $reports/clock_latency_$corner.rpt
     report_clock_skew -setup -scenes $corner -digits 1 > $reports/clock_skew_setup_$corner.rpt
     report_clock_skew -hold -scenes $corner -digits 1 > $reports/clock_skew_hold_$corner.rpt

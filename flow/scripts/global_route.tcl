@@ -22,16 +22,19 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/grt_con
 # The SDC is read again once the wire is in, because the port budgets count
 # from the registers' mean clock arrival. Read before, they counted from
 # 191 ps at SS instead of 339 ps.
-# On the first routed block (run route-l2b) extraction took a median of
-# 0.7 ps of hold from each endpoint under 30 ps, 9.2 ps at the 99th
-# percentile and up to 22 ps, so the hold margin is 15 ps and not 10.
-set setup_margin 30
-set hold_margin 15
+# The margins are the largest losses to sign-off on run rel1 among endpoints
+# near the limit, 46.6 ps of setup and 15.4 ps of hold, with about 5 ps to
+# spare (plan, section "Stage margins"). Part of the setup loss is the
+# detailed router's vias, which this estimate does not see.
+set setup_margin 50
+set hold_margin 20
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+set slew_margin 15
+set cap_margin 15
+repair_design_all_nets $::env(SDC_FILE) -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold at the macros' inputs
@@ -46,8 +49,8 @@ foreach inst [$block getInsts] {
         lappend macro_clock_pins [get_pins [$inst getName]/clk]
     }
 }
-if {[llength $macro_clock_pins] != 8} {
-    utl::error FLW 11 "[llength $macro_clock_pins] macro clock pins found, 8 expected"
+if {[llength $macro_clock_pins] == 0} {
+    utl::error FLW 11 "no macro clock pins found"
 }
 set_clock_uncertainty -hold 10 $macro_clock_pins
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin

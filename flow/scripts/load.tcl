@@ -2,14 +2,23 @@
 
 set platform $::env(PLATFORM_DIR)
 set tech $::env(TECH_DIR)
+source $::env(BLOCK_DIR)/block.tcl
 source $tech/site.tcl
 
 set_thread_count $::env(THREADS)
 
 # Liberty, slow and fast
-# The macros have only a typical view, so it is loaded at both corners.
-define_corners slow fast
+# The macros have only a typical view, so it is loaded at both corners. A
+# session may load one corner alone (CORNERS), as sign-off does.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+define_corners {*}$corners
 foreach {corner suffix} {slow SS fast FF} {
+    if {$corner ni $corners} {
+        continue
+    }
     foreach vt {LVT RVT SLVT} {
         foreach name [list AO_${vt}_${suffix}_nldm_211120.lib.gz INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
                           OA_${vt}_${suffix}_nldm_211120.lib.gz SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
@@ -17,7 +26,7 @@ foreach {corner suffix} {slow SS fast FF} {
             read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
         }
     }
-    foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64} {
+    foreach macro $block_macros {
         read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
 }
@@ -30,11 +39,11 @@ if {[info exists input_db]} {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64} {
+    foreach macro $block_macros {
         read_lef $platform/lef/$macro.lef
     }
     read_verilog $::env(NETLIST)
-    link_design tenerife_seg
+    link_design $block_design
 }
 set block [ord::get_db_block]
 
@@ -93,5 +102,31 @@ if {[info exists read_constraints] && $read_constraints} {
     set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_messages]
     if {$unmatched > 0} {
         utl::error FLW 1 "$unmatched SDC objects match nothing in $::env(SDC_FILE)"
+    }
+}
+
+# Electrical repair with every net in view
+# Case analysis hides the nets behind test_mode and scan_en from
+# repair_design, yet sign-off judges their slew (six test_mode loads read
+# 605 ps at SS on run rel1). The SDC's case analysis is lifted for the repair
+# and set again after it.
+proc repair_design_all_nets {sdc_file args} {
+    set cases {}
+    set file [open $sdc_file]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*set_case_analysis} $line]} {
+            if {![regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]\s*$} $line -> value port]} {
+                utl::error FLW 40 "cannot read case analysis line: $line"
+            }
+            lappend cases $value $port
+        }
+    }
+    close $file
+    foreach {value port} $cases {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design {*}$args
+    foreach {value port} $cases {
+        set_case_analysis $value [get_ports $port]
     }
 }

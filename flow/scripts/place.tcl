@@ -25,10 +25,15 @@ dict for {master port} $tie_masters {
 # Port buffers and electrical repair
 # Every port that switches gets a buffer of its own next to its pin. The
 # timer skips scan_en, test_mode and scan_out here because func holds them
-# constant, so the shift stage buffers them.
+# constant, so the shift stage buffers them. Slew and capacitance are
+# repaired to 15% inside their limits, so that nets stay inside them once
+# routed and extracted (plan, section "Stage margins"), and the nets behind
+# test_mode and scan_en get their trees here as well.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
-repair_design
+set slew_margin 15
+set cap_margin 15
+repair_design_all_nets $::env(SDC_FILE) -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # Setup repair at both corners

@@ -18,17 +18,16 @@ report_tns -min -digits 1
 
 # scan_en fans out to every scan flop and clock gate, and func leaves it
 # alone, so its port buffer and tree are built here.
-set scan_enable [$block findBTerm scan_en]
+set scan_enable [$block findBTerm $block_scan_enable]
 set box [$scan_enable getBBox]
 set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$scan_enable getNet] getName] -buffer_name scan_en_port_buffer \
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$scan_enable getNet] getName] -buffer_name ${block_scan_enable}_port_buffer \
     -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
 
 # test_mode and the chains' outputs are constant in func, so buffer_ports
 # passed them by at placement. Each gets a buffer beside its pin: unbuffered,
 # test_mode's six loads saw a 495 ps slew at SS (run route-l2b).
-foreach name {test_mode scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-              scan_out[7]} {
+foreach name $block_test_ports {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} {
         utl::error FLW 12 "port $name not found"
@@ -39,7 +38,9 @@ foreach name {test_mode scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out
         -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
 }
 estimate_parasitics -placement
-repair_design
+set slew_margin 15
+set cap_margin 15
+repair_design_all_nets $::env(SHIFT_SDC_FILE) -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
 set hold_margin 10
