@@ -6,10 +6,8 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-LANES ?= 2
 THREADS ?= 8
-PLACE_DENSITY ?= 0.60
-PLACE_SETUP_MARGIN ?= 0
+include flow/block/block.mk
 
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build/flow
@@ -22,7 +20,8 @@ SDC_SHIFT := $(ROOT)/constraints/shift.sdc
 RTL := $(sort $(wildcard $(ROOT)/rtl/*.sv))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-STAGE_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH) FLOW_SCRIPTS=$(SCRIPTS) SDC_FILE=$(SDC_FUNC) \
+STAGE_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH) FLOW_SCRIPTS=$(SCRIPTS) BLOCK_DIR=$(BLOCK_DIR) \
+	SDC_FILE=$(SDC_FUNC) \
 	NETLIST=$(BUILD)/1_synth.v REPORT_DIR=$(BUILD)/reports CHAIN_FILE=$(BUILD)/scan_chains.txt \
 	SHIFT_SDC_FILE=$(SDC_SHIFT) GUIDE_FILE=$(BUILD)/route.guide \
 	PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
@@ -65,8 +64,8 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
 	( time $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(BLOCK_DIR)/config.mk TENERIFE_ROOT=$(ROOT) WORK_HOME=$(BUILD)/orfs \
 		LANES=$(LANES) SDC_FILE=$(SDC_FUNC) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth ) 2>&1 \
 		| tee $(BUILD)/logs/1_synth.log
-	cp $(BUILD)/orfs/results/asap7/tenerife_seg/base/1_2_yosys.v $@
-	cp $(BUILD)/orfs/reports/asap7/tenerife_seg/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
+	cp $(BUILD)/orfs/results/asap7/$(DESIGN_NAME)/base/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/asap7/$(DESIGN_NAME)/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
 
 synth: $(BUILD)/1_synth.v
 
@@ -74,7 +73,7 @@ synth: $(BUILD)/1_synth.v
 # $(1) stage, $(2) script path, $(3) previous stage, $(4) further inputs
 define stage
 $(STAMPS)/$(1).hash: $(if $(3),$(STAMPS)/$(3).hash,$(STAMPS)/synth.hash) FORCE
-	$$(call stamp,$$< $(SCRIPTS)/load.tcl $(2) $(TECH)/*.tcl $(TECH)/*.txt $(4),density $(PLACE_DENSITY) margin $(PLACE_SETUP_MARGIN))
+	$$(call stamp,$$< $(SCRIPTS)/load.tcl $(BLOCK_DIR)/block.tcl $(2) $(TECH)/*.tcl $(TECH)/*.txt $(4),density $(PLACE_DENSITY) margin $(PLACE_SETUP_MARGIN))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).hash $(if $(3),$(BUILD)/$(3).odb,$(BUILD)/1_synth.v)
 	mkdir -p $(BUILD)/logs
@@ -84,7 +83,7 @@ endef
 
 $(eval $(call stage,2_1_floorplan,$(BLOCK_DIR)/floorplan.tcl,,$(SCRIPTS)/scan_swap.tcl))
 $(eval $(call stage,2_2_tap,$(SCRIPTS)/tap.tcl,2_1_floorplan,))
-$(eval $(call stage,2_3_pdn,$(SCRIPTS)/pdn.tcl,2_2_tap,))
+$(eval $(call stage,2_3_pdn,$(SCRIPTS)/pdn.tcl,2_2_tap,$(BLOCK_DIR)/power_grid.tcl))
 $(eval $(call stage,3_1_gplace,$(SCRIPTS)/global_place.tcl,2_3_pdn,$(SDC_FUNC)))
 $(eval $(call stage,3_2_scan,$(SCRIPTS)/scan_stitch.tcl,3_1_gplace,))
 $(eval $(call stage,3_3_place,$(SCRIPTS)/place.tcl,3_2_scan,$(SDC_FUNC)))
@@ -97,15 +96,36 @@ $(eval $(call stage,5_3_fill,$(SCRIPTS)/fill.tcl,5_2_route,$(SCRIPTS)/fill_cells
 
 # Timing ECO
 # Extraction runs in a session of its own that writes no database, because it
-# drops the detailed router's patches.
+# drops the detailed router's patches. The ECO's result is timed in both
+# modes at both corners, one session each as in sign-off, and refused if it
+# breaks any of them; the filled database then goes on unchanged.
+ECO_DIR := $(BUILD)/eco
 $(STAMPS)/6_1_eco.hash: $(STAMPS)/5_3_fill.hash FORCE
-	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/fill_cells.tcl $(TECH)/*.tcl $(TECH)/*.txt $(SDC_FUNC),)
+	$(call stamp,$< $(SCRIPTS)/load.tcl $(BLOCK_DIR)/block.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/fill_cells.tcl \
+		$(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/eco_views.sh $(SCRIPTS)/eco_verdict.py $(TECH)/*.tcl $(TECH)/*.txt \
+		$(SDC_FUNC) $(SDC_SHIFT),)
 
 $(BUILD)/6_1_eco.odb: $(STAMPS)/6_1_eco.hash $(BUILD)/5_3_fill.odb
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR) $(BUILD)/logs
 	( time $(STAGE_ENV) INPUT_DB=$(BUILD)/5_3_fill.odb SPEF_FILE=$(BUILD)/5_3_fill.spef \
 		$(OPENROAD) $(SCRIPTS)/extract.tcl ) 2>&1 | tee $(BUILD)/logs/6_1_extract.log
-	( time $(STAGE_ENV) INPUT_DB=$(BUILD)/5_3_fill.odb SPEF_FILE=$(BUILD)/5_3_fill.spef OUTPUT_DB=$@ \
-		$(OPENROAD) $(SCRIPTS)/eco.tcl ) 2>&1 | tee $(BUILD)/logs/6_1_eco.log
+	$(STAGE_ENV) CONSTRAINTS_DIR=$(ROOT)/constraints $(SCRIPTS)/eco_views.sh before $(BUILD)/5_3_fill.odb \
+		$(BUILD)/5_3_fill.spef $(ECO_DIR) > $(BUILD)/logs/6_1_eco_before.log 2>&1 & before=$$!; \
+	( time $(STAGE_ENV) INPUT_DB=$(BUILD)/5_3_fill.odb SPEF_FILE=$(BUILD)/5_3_fill.spef OUTPUT_DB=$(ECO_DIR)/candidate.odb \
+		$(OPENROAD) $(SCRIPTS)/eco.tcl ) 2>&1 | tee $(BUILD)/logs/6_1_eco.log; \
+	wait $$before; cat $(BUILD)/logs/6_1_eco_before.log
+	$(STAGE_ENV) INPUT_DB=$(ECO_DIR)/candidate.odb SPEF_FILE=$(ECO_DIR)/candidate.spef \
+		$(OPENROAD) $(SCRIPTS)/extract.tcl > $(BUILD)/logs/6_1_eco_extract.log 2>&1
+	$(STAGE_ENV) CONSTRAINTS_DIR=$(ROOT)/constraints $(SCRIPTS)/eco_views.sh after $(ECO_DIR)/candidate.odb \
+		$(ECO_DIR)/candidate.spef $(ECO_DIR) 2>&1 | tee $(BUILD)/logs/6_1_eco_after.log
+	status=0; python3 $(SCRIPTS)/eco_verdict.py --folder $(ECO_DIR) --table $(BUILD)/reports/eco_timing.tsv \
+		2>&1 | tee $(BUILD)/logs/6_1_eco_verdict.log || status=$$?; \
+	case $$status in \
+		0) cp $(ECO_DIR)/candidate.odb $@ ;; \
+		1) cp $(BUILD)/5_3_fill.odb $@ ;; \
+		*) exit $$status ;; \
+	esac
 
 # Final database, DEF, netlist and GDS
 # The layout tech file is written with absolute LEF paths, since KLayout reads
@@ -116,7 +136,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_1_eco.odb $(SCRIPTS)/final.tcl
 
 KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(foreach macro,fakeram7_2048x39 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+	$(foreach macro,$(BLOCK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 KLAYOUT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -125,7 +145,7 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # The SRAM macros have no layout in the platform and stay empty in the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tenerife_seg -rd in_def=$(BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/6_final.def \
 		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
 	! grep -q '^\[ERROR' $(BUILD)/logs/6_gds.log
@@ -193,32 +213,33 @@ clock_report: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 # its own. The GDS is the final stage's.
 VIEWS := $(ROOT)/build/views
 VIEW_DB := $(BUILD)/6_final.odb
+VIEW_SCRIPTS := $(SCRIPTS)/views.tcl $(BLOCK_DIR)/block.tcl
 view_run = $(STAGE_ENV) INPUT_DB=$(VIEW_DB) VIEWS_DIR=$(VIEWS) $(1) $(OPENROAD) $(SCRIPTS)/views.tcl
-VIEW_FILES := $(addprefix $(VIEWS)/tenerife_seg,.gds .lef .v _physical.v _slow.spef _fast.spef \
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_NAME),.gds .lef .v _physical.v _slow.spef _fast.spef \
 	_slow.lib _fast.lib _func.sdc _shift.sdc)
 
-$(VIEWS)/tenerife_seg_slow.spef $(VIEWS)/tenerife_seg_fast.spef &: $(VIEW_DB) $(SCRIPTS)/views.tcl
+$(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef &: $(VIEW_DB) $(VIEW_SCRIPTS)
 	mkdir -p $(BUILD)/logs
 	$(call view_run,VIEW=spef) 2>&1 | tee $(BUILD)/logs/views_spef.log
 
-$(VIEWS)/tenerife_seg.lef: $(VIEW_DB) $(SCRIPTS)/views.tcl
+$(VIEWS)/$(DESIGN_NAME).lef: $(VIEW_DB) $(VIEW_SCRIPTS)
 	mkdir -p $(BUILD)/logs
 	$(call view_run,VIEW=lef) 2>&1 | tee $(BUILD)/logs/views_lef.log
 
-$(VIEWS)/tenerife_seg.v $(VIEWS)/tenerife_seg_physical.v &: $(VIEW_DB) $(SCRIPTS)/views.tcl $(TECH)/cells_physical.txt
+$(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_physical.v &: $(VIEW_DB) $(VIEW_SCRIPTS) $(TECH)/cells_physical.txt
 	mkdir -p $(BUILD)/logs
 	$(call view_run,VIEW=netlist) 2>&1 | tee $(BUILD)/logs/views_netlist.log
 
-$(VIEWS)/tenerife_seg_%.sdc: $(ROOT)/constraints/%.sdc $(VIEWS)/tenerife_seg_slow.spef $(VIEWS)/tenerife_seg_fast.spef \
-		$(VIEW_DB) $(SCRIPTS)/views.tcl
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(ROOT)/constraints/%.sdc $(VIEWS)/$(DESIGN_NAME)_slow.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef \
+		$(VIEW_DB) $(VIEW_SCRIPTS)
 	mkdir -p $(BUILD)/logs
 	$(call view_run,VIEW=sdc SDC_FILE=$<) 2>&1 | tee $(BUILD)/logs/views_sdc_$*.log
 
-$(VIEWS)/tenerife_seg_%.lib: $(VIEWS)/tenerife_seg_%.spef $(SDC_FUNC) $(VIEW_DB) $(SCRIPTS)/views.tcl
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME)_%.spef $(SDC_FUNC) $(VIEW_DB) $(VIEW_SCRIPTS)
 	mkdir -p $(BUILD)/logs
 	$(call view_run,VIEW=liberty CORNER=$*) 2>&1 | tee $(BUILD)/logs/views_liberty_$*.log
 
-$(VIEWS)/tenerife_seg.gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -245,7 +266,7 @@ layer_rc_fit: $(BUILD)/6_final.odb
 # the final extraction otherwise. The kit has one RC set, so that one SPEF
 # serves both corners.
 STAGE_DBS := place:3_3_place cts:4_2_shift_hold grt:5_1_grt
-SIGNOFF_PARASITICS := $(ROOT)/build/signoff/tenerife_seg/parasitics
+SIGNOFF_PARASITICS := $(ROOT)/build/signoff/$(DESIGN_NAME)/parasitics
 ifneq ($(wildcard $(SIGNOFF_PARASITICS)/SS.spef),)
 SPEF_SLOW := $(SIGNOFF_PARASITICS)/SS.spef
 SPEF_FAST := $(SIGNOFF_PARASITICS)/FF.spef
@@ -268,9 +289,11 @@ stage_margins: $(SPEF_SLOW) $(SPEF_FAST)
 # The command judges both modes at both corners from files.odb and files.gds,
 # and the own scripts cover what it does not. Every check runs, and the
 # target fails if any of them failed.
+# A release run passes SIGNOFF_FLAGS="--record --release".
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check_floorplan scan_flush four_state check_cells clock_report layer_rc stage_margins
 signoff: $(BUILD)/6_final.gds views
-	status=0; signoff run signoff/tenerife_seg.toml --record || status=1; echo $$status > $(BUILD)/signoff.status
+	status=0; signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || status=1; echo $$status > $(BUILD)/signoff.status
 	status=$$(cat $(BUILD)/signoff.status); \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
@@ -278,7 +301,7 @@ signoff: $(BUILD)/6_final.gds views
 	exit $$status
 
 early: $(BUILD)/3_2_scan.odb
-	signoff run signoff/tenerife_seg.toml --early $<
+	signoff run signoff/$(DESIGN_NAME).toml --early $<
 
 ci: model-check bench-ci check_constraints check_floorplan early
 
@@ -287,11 +310,11 @@ cases:
 	python3 model/make_cases.py
 
 bench:
-	signoff run signoff/tenerife_seg.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench --out build/signoff/bench
 
 # What CI runs on every landing
 bench-ci:
-	signoff run signoff/tenerife_seg.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The model's own checks, and the committed cases against a fresh generation
 model-check:

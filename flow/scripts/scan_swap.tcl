@@ -6,7 +6,7 @@
 # asynchronous clear and their release must not depend on shift data.
 
 set db_lib [[ord::get_db] getLibs]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $block_scan_enable] getNet]
 set swapped 0
 set kept {}
 

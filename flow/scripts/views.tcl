@@ -7,6 +7,7 @@ if {$view ni {lef liberty netlist spef sdc}} {
 set views $::env(VIEWS_DIR)
 set platform $::env(PLATFORM_DIR)
 set tech $::env(TECH_DIR)
+source $::env(BLOCK_DIR)/block.tcl
 file mkdir $views
 
 # Estimated parasitics serve only trials on a database before routing.
@@ -35,7 +36,7 @@ if {$view eq "liberty"} {
             read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
         }
     }
-    foreach macro {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64} {
+    foreach macro $block_macros {
         read_liberty $platform/lib/NLDM/$macro.lib
     }
     read_db $::env(INPUT_DB)

@@ -1,0 +1,22 @@
+# Names of this block that the stage scripts use
+
+# Design and macros
+set block_design tenerife_seg
+set block_macros {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64}
+
+# Test ports
+# The shift stage gives each constant test port a buffer beside its pin,
+# since buffer_ports passes ports under case analysis by.
+set block_scan_enable scan_en
+set block_test_ports {test_mode scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                      scan_out[6] scan_out[7]}
+
+# Clocks
+# In shift the APB registers take the core clock through the mux's test leg,
+# which the clock-tree stage hangs on the core tree (leave the mux empty for
+# a block without one).
+set block_core_clock clk
+set block_test_clock_mux apb_clock_mux/mux
+set block_test_clock_leg B1
+set block_func_clock_leg A1
+set block_func_clock pclk
