@@ -146,3 +146,97 @@ the port budgets, the full frame at about 16,430 cycles, the IR drop with M9 str
 about 40 um apart, and the instance estimate after hold buffers. That estimate did not
 survive the first synthesis, which gave 76,186 cells at four lanes and 63,065 at two (runs
 synth-l4 and ci-l2), mostly in the ground lanes, the neighbour testers and the register file.
+
+Findings on the implementation
+==============================
+
+The reports of the first release run (rel1) were read against the requirements. These
+findings came out of that reading, and each was fixed at its cause in the flow or the
+documents before the release run rel2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Static IR drop of 2.64% against 2%. The M9 pairs stood one per channel and bank, so
+       row segments that end at a macro were fed from one end only. At y = 205 um the
+       drop rose from 3.3 mV under the strap at x = 41.2 um to 18.5 mV at the row end
+       beside a queue half (x = 57 um).
+     - High
+     - Strap pairs placed from the row segments: a pair within 10 um of each segment
+       end and at most 20 um apart along it, from the rail's resistance and the largest
+       rail current on rel1 (plan, section "Power grid"). The grid stays without M8
+       straps, and the plan gives the reason.
+     - ``ir`` in rel2, with each rail's worst drop and place before and after in its
+       run record
+   * - P2
+     - 98 pins over the 320 ps slew limit at SS (19 at TT and FF). ``test_mode`` drove
+       six loads at 605 ps behind its port buffer, because case analysis hid the net
+       from repair, and 92 pins were repaired to the limit itself on global-route
+       parasitics and came out at 321 to 336 ps once extracted.
+     - High
+     - Case analysis is lifted for every electrical repair, so the nets behind
+       ``test_mode`` and ``scan_en`` get buffer trees from placement on. Slew and
+       capacitance are repaired 15% inside their limits at placement, clock tree, scan
+       shift and global route. Tie cells get one load each.
+     - ``electrical`` at SS, TT and FF in both modes, rel2
+   * - P3
+     - The ECO timed func only, with both corners in one session, and read a port path
+       6 ps more optimistic than sign-off.
+     - Medium
+     - After its changes the ECO times both modes at SS and FF, one corner a session with
+       the sign-off SDCs and the extracted SPEF, and is refused if any mode or corner
+       falls below zero or loses slack it was already short of.
+     - ECO table against sign-off in the rel2 record. On rel1's final database the four
+       sessions matched sign-off within 0.1 ps.
+   * - P4
+     - The global-route setup margin was 30 ps, yet the worst endpoint lost 46.6 ps to
+       sign-off. The check passed only because no endpoint had slack between the two.
+     - Medium
+     - The loss was taken apart (plan, section "Stage margins"): data-path wire and load,
+       mostly the detailed router's vias, while clock, layers, derates and the ECO
+       added nothing. Margins were set from the measured losses, and global route now
+       repairs to 50 ps setup and 20 ps hold.
+     - ``make stage_margins`` and the correlation record of rel2
+   * - P5
+     - rel1 ran while its clone moved through four commits, so the ECO ran twice and the
+       figures belong to no single commit.
+     - Medium
+     - A sign-off run is made in a clone of one commit that nothing touches until its
+       verdict. The README and ``runs/runs.csv`` name that commit.
+     - rel2 row of ``runs/runs.csv``
+   * - P6
+     - On rel1's worst setup path a ``BUFx2`` drove 29 loads after the queue read data
+       and took 405 ps.
+     - Low
+     - Repair with a slew margin (P2).
+     - Worst-path excerpt in the rel2 record
+   * - P7
+     - Two surviving mutants in ``seg_cluster_control`` were called harmless on a proof
+       that was not kept.
+     - Medium
+     - The proof is kept and runs with ``make mutant_proof``, outside CI.
+     - ``runs/mutant_proof.rst``
+   * - P8
+     - The plan gave LVT as the base flavour, but most logic is RVT.
+     - Low
+     - The plan states the flavour policy that the flow carries out (section "Timing and
+       cells").
+     - ``make check_cells`` (SLVT share)
+   * - P9
+     - ``apb_penable`` is not read.
+     - Low
+     - The interface states what the bridge assumes of the APB requester and why it is
+       safe (section "APB access").
+     - ``+test=apb``; back-to-back transfers are argued, not simulated
+   * - P10
+     - CI took 26 to 27 minutes against its 20-minute aim.
+     - Low
+     - The flow and the bench run side by side with pinned thread counts.
+     - CI time of the landing run
