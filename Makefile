@@ -203,7 +203,7 @@ check_cells: $(BUILD)/6_final.odb
 # Clock insertion delay and skew in each mode at each corner
 clock_report: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	for corner in slow fast; do for mode in func shift; do \
-		INPUT_DB=$< SPEF=$(BUILD)/6_final.spef TECH_DIR=$(TECH) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+		INPUT_DB=$< SPEF=$(BUILD)/6_final.spef TECH_DIR=$(TECH) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) \
 			CORNER=$$corner MODE=$$mode REPORT=$(BUILD)/reports/clock_$${mode}_$$corner.rpt \
 			openroad -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
 	done; done 2>&1 | tee $(BUILD)/logs/clock_report.log
