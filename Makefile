@@ -26,7 +26,7 @@ STAGE_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH) FL
 	SHIFT_SDC_FILE=$(SDC_SHIFT) GUIDE_FILE=$(BUILD)/route.guide \
 	PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
-.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image routed_image scan_flush four_state check_cells clock_report views layer_rc layer_rc_fit stage_margins signoff ci check_floorplan check_constraints early \
+.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image routed_image scan_flush four_state check_cells clock_report macro_ir views layer_rc layer_rc_fit stage_margins signoff ci check_floorplan check_constraints early \
 	cases bench bench-ci model-check clean FORCE
 all: place
 
@@ -285,13 +285,22 @@ stage_margins: $(SPEF_SLOW) $(SPEF_FAST)
 	python3 scripts/stage_margins.py --place $(BUILD)/margins/place.tsv --cts $(BUILD)/margins/cts.tsv \
 		--grt $(BUILD)/margins/grt.tsv --signoff $(BUILD)/margins/signoff.tsv 2>&1 | tee $(BUILD)/logs/stage_margins.log
 
+# Drop across the stacks to each macro's M4 pins
+# Sign-off's ir check reports the cells' pins only, so the macros' pins are
+# judged here from its current files, with the technology set-up's cuts.
+SIGNOFF_IR := $(ROOT)/build/signoff/$(DESIGN_NAME)/ir
+macro_ir: $(BUILD)/6_final.odb
+	INPUT_DB=$< BOXES=$(BUILD)/macro_boxes.tsv openroad -no_init -no_splash -exit scripts/macro_boxes.tcl
+	python3 scripts/macro_ir.py --ir $(SIGNOFF_IR) --boxes $(BUILD)/macro_boxes.tsv --layer-rc $(TECH)/layer_rc.tcl \
+		--out $(BUILD)/reports/macro_ir.tsv 2>&1 | tee $(BUILD)/logs/macro_ir.log
+
 # Sign-off
 # The command judges both modes at both corners from files.odb and files.gds,
 # and the own scripts cover what it does not. Every check runs, and the
 # target fails if any of them failed.
 # A release run passes SIGNOFF_FLAGS="--record --release".
 SIGNOFF_FLAGS ?= --record
-OWN_CHECKS := check_floorplan scan_flush four_state check_cells clock_report layer_rc stage_margins
+OWN_CHECKS := check_floorplan scan_flush four_state check_cells clock_report layer_rc stage_margins macro_ir
 signoff: $(BUILD)/6_final.gds views
 	status=0; signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || status=1; echo $$status > $(BUILD)/signoff.status
 	status=$$(cat $(BUILD)/signoff.status); \
