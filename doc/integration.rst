@@ -493,14 +493,34 @@ margins, run rel1.
 What a new block changes
 ------------------------
 
-A new block brings its own ``flow/block/`` (``config.mk`` for synthesis, ``floorplan.tcl``
-for outline, macros, pins and keep-out), its own SDC in ``constraints/`` and its own
-sign-off configuration and limits in ``signoff/``. It keeps the technology set-up, the
-layer RC until its own routed block says otherwise, the stage scripts with their margins,
-and the own checks.
+A new block brings its own ``flow/block/`` and changes nothing else in ``flow/``:
 
-The stage scripts are not yet free of this block. In rel1 they still name these objects,
-which the next block must move into ``flow/block/`` or change:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - What it holds
+   * - ``block.mk``
+     - Design name, macro masters, ``LANES``, placement density and setup margin
+   * - ``config.mk``
+     - Synthesis settings for ORFS
+   * - ``block.tcl``
+     - Design name, macro masters, the scan enable and the constant test ports, the core
+       clock, and the test clock mux with its legs (empty for a block without one)
+   * - ``floorplan.tcl``
+     - Outline, rows, macro places, keep-out and pins
+   * - ``power_grid.tcl``
+     - The strap rule's end distance and span, derived from the block's rail current
+       (plan, section "Power grid")
+
+It also brings its own SDC in ``constraints/`` and its own sign-off configuration and
+limits in ``signoff/``. It keeps the technology set-up, the layer RC until its own routed
+block says otherwise, the stage scripts with their margins, and the own checks. The strap
+pairs themselves are placed by ``flow/scripts/pdn.tcl`` from the block's rows and macros,
+so they need no block setting beyond the rule.
+
+A few block facts remain in shared files and must be changed for a new block:
 
 .. list-table::
    :header-rows: 1
@@ -508,28 +528,18 @@ which the next block must move into ``flow/block/`` or change:
 
    * - File
      - What names this block
-   * - ``flow/scripts/load.tcl``, ``views.tcl``
-     - The three SRAM macros' Liberty and LEF files, ``link_design tenerife_seg`` and the
-       view file names
-   * - ``flow/scripts/pdn.tcl``
-     - The strap positions, found from the ``fakeram7_2048x39`` banks
-   * - ``flow/scripts/cts.tcl``
-     - The test clock mux ``apb_clock_mux/mux``, the clocks ``clk`` and ``pclk``, and the
-       macros' clock pin name ``clk``
-   * - ``flow/scripts/global_route.tcl``
-     - Exactly eight macro clock pins (FLW-0011 otherwise)
-   * - ``flow/scripts/scan_swap.tcl``, ``scan_stitch.tcl``, ``shift_hold.tcl``
-     - The ports ``scan_en``, ``test_mode`` and ``scan_out``, and eight chains
+   * - ``flow/scripts/cts.tcl``, ``global_route.tcl``
+     - The macros' clock pin name ``clk``
+   * - ``flow/scripts/scan_stitch.tcl``
+     - Eight chains
    * - ``flow/scripts/place.tcl``
      - Reports on the bank outputs and the tester registers (reports only)
    * - ``flow/tech/make_tech.py``
      - The AO22 of the test clock mux in the clock-tree list, and the reasons for our
        don't-use patterns
-   * - ``Makefile``
-     - The design name in the ORFS result path, the macro LEFs for KLayout, the view names
-       and the sign-off configuration
-   * - ``scripts/check_cells.tcl``, ``check_floorplan.tcl``
+   * - ``scripts/check_cells.tcl``, ``check_floorplan.tcl``, ``clock_report.tcl``
      - The test clock mux and clock ports, and this block's floorplan and scan targets
+       (these are this block's own checks)
 
 Fitting the layer RC again
 --------------------------
