@@ -202,7 +202,7 @@ documents before the release run rel2.
      - The loss was taken apart (plan, section "Stage margins"): data-path wire and load,
        mostly the detailed router's vias, while clock, layers, derates and the ECO
        added nothing. Margins were set from the measured losses, and global route now
-       repairs to 50 ps setup and 20 ps hold.
+       repairs to 50 ps of setup (hold stays at 15 ps, for the reason the plan gives).
      - ``make stage_margins`` and the correlation record of rel2
    * - P5
      - rel1 ran while its clone moved through four commits, so the ECO ran twice and the

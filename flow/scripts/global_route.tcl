@@ -22,12 +22,13 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/grt_con
 # The SDC is read again once the wire is in, because the port budgets count
 # from the registers' mean clock arrival. Read before, they counted from
 # 191 ps at SS instead of 339 ps.
-# The margins are the largest losses to sign-off on run rel1 among endpoints
-# near the limit, 46.6 ps of setup and 15.4 ps of hold, with about 5 ps to
-# spare (plan, section "Stage margins"). Part of the setup loss is the
-# detailed router's vias, which this estimate does not see.
+# The setup margin covers the largest loss to sign-off on run rel1 among
+# endpoints near the limit (46.6 ps), part of it the detailed router's vias,
+# which this estimate does not see. Hold stays at 15 ps: endpoints under
+# 25 ps lost at most 7.4 ps, and 20 ps would have put 4,448 endpoints into
+# repair against 1,338 (plan, section "Stage margins").
 set setup_margin 50
-set hold_margin 20
+set hold_margin 15
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 1
