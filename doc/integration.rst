@@ -356,6 +356,15 @@ routing range may be wider than the platform's.
    * - ``cells_*.txt``
      - The cell lists below
 
+The kit's FF Liberty of the RVT simple cells is a later release than its SS view (its
+library is named 250407, while the SS file is 211120), and has arcs on XOR2, XNOR2 and HA
+that the SS view lacks. In a session with both corners loaded the timer then reads about
+510 fast-corner hold endpoints up to 5.8 ps optimistic against a session with FF alone,
+which is how sign-off times them (found on rel1). The stages repair in two-corner sessions,
+so the global-route hold margin holds this error, and the ECO's checks time each corner in
+a session of its own. Barring those RVT cells would remove the error at the cost of a new
+synthesis.
+
 Every stage sources ``load.tcl``, which marks every library cell outside the logic,
 clock, hold and physical lists, and every cell that matches a don't-use pattern, as
 don't-use. The resizer, the tree builder and hold repair can then reach only listed cells.
@@ -564,10 +573,13 @@ Stage margins
 -------------
 
 The specification, section Stage margins, holds the setup and hold margin of placement,
-clock tree and global route and derives them from what each stage cannot yet see. The
-stage scripts repair against margins of their own (placement 0 ps with ideal clocks, clock
-tree 40 ps setup and 10 ps hold, global route 30 ps setup and 15 ps hold, 25 ps at the
-macros' inputs). The written margins are what ``make stage_margins`` judges.
+clock tree and global route. Each is the largest loss from that stage to sign-off that run
+rel1 showed among endpoints near the limit, rounded up, and the section says what caused
+the loss. The stage scripts repair against targets of their own: placement to 0 ps with
+ideal clocks, clock tree to 40 ps setup and 10 ps hold, and global route, the last repair
+before routing, to its written 50 ps of setup and 15 ps of hold (25 ps at the macros'
+inputs). The written margins are what ``make stage_margins`` judges, and ``make
+correlation_record RUN=<run>`` writes their distributions into ``runs/``.
 
 ``make stage_margins`` writes every endpoint's setup slack at SS and hold slack at SS and
 FF from the databases of placement, the clock tree (after the shift stage) and global
@@ -577,11 +589,8 @@ fails when an endpoint that passed a stage with its margin fails at sign-off, wh
 the 200 worst setup endpoints at global route lies more than 60 ps from its sign-off slack,
 or when an input is missing or cut short.
 
-On rel1 it passes. The largest setup losses to sign-off were 233.6 ps from placement,
+On rel1 it passed. The largest setup losses to sign-off were 233.6 ps from placement,
 94.4 ps from the clock tree and 46.6 ps from global route, and the 200 worst endpoints at
-global route lay within 49.6 ps of their sign-off slack. Endpoints did lose more than their
-stage's setup margin (1,317 at placement, 228 at the clock tree and 36 at global route),
-but none of them failed at sign-off, because they passed the stage with more slack than
-the margin. The specification raises a margin when this happens, and the margins of rel1
-were not raised, so the next block should expect to revisit them with its first sign-off
-run.
+global route lay within 49.6 ps of their sign-off slack. The margins were then set from
+those losses. A next block should run the check on its first sign-off run and raise a
+margin that an endpoint near the limit outgrows.
