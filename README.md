@@ -126,9 +126,12 @@ the block's supply pins, with the macro powers of the specification.
   repaired on global-route parasitics to the limit itself). Setup, hold, drc, lvs and
   every other check pass.
 - Two mutants survive in `seg_cluster_control` (`cluster_count[0]` inverted and
-  `state == FINISH` stuck at 1). A proof by `abc pdr` showed that neither changes a value that
-  is ever read, because both readers sample `cluster_count` once, two cycles after the end of
-  the cluster phase. The proof was run outside the repository and is not kept.
+  `state == FINISH` stuck at 1). `make mutant_proof` proves with `abc pdr`, at two and four
+  lanes, that neither ever hands a reader a value other than the original's, since both
+  readers sample `cluster_count` two cycles after `FINISH`, so no test can catch them.
+  `make mutant_proof_control` shows the same check failing on an observable mutation, and
+  `runs/mutant_proof.rst` records both runs, how the mutations are modelled and what the
+  proof leaves out.
 - The size is over the plan's estimate of 50,000 instances at either lane count (76,186 cells
   at four lanes, 63,057 at two), mostly in the neighbour testers and the ground lanes.
 - Most logic is RVT, not LVT as the specification's technology section plans, because
