@@ -132,8 +132,10 @@ mutation is selected.
 Not covered
 -----------
 
-* The mutations are modelled from the check's own descriptions. If its pin-Q inversion did not
-  reach the hold path, mutant 17 would be a steady inversion that both readers see.
+* The mutations are modelled from the check's own descriptions. For mutant 17 the model was
+  compared with the sign-off command's mutated netlist of rel1, where the inverted bit feeds
+  both readers and the register's own hold path (``D = load ? next : {Q[7:1], ~Q[0]}``), as
+  modelled here. Mutant 97 was not compared.
 * The power-up cycle before the first reset edge is not checked. A sample taken in it holds
   power-up values in either design.
 * That no other statement reads ``cluster_count`` rests on reading ``rtl/``, and the proof
