@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/block/config.mk",
     "sdc": [
       "constraints/func.sdc"
     ]
