@@ -26,7 +26,7 @@ STAGE_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH) FL
 	SHIFT_SDC_FILE=$(SDC_SHIFT) GUIDE_FILE=$(BUILD)/route.guide \
 	PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
-.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image routed_image scan_flush four_state check_cells clock_report macro_ir views layer_rc layer_rc_fit stage_margins signoff ci check_floorplan check_constraints early \
+.PHONY: all tech synth floorplan tap pdn gplace scan place cts grt route fill eco final gds image routed_image scan_flush four_state check_cells clock_report macro_ir views layer_rc layer_rc_fit stage_margins signoff release ci check_floorplan check_constraints early \
 	cases bench bench-ci model-check clean FORCE
 all: place
 
@@ -298,7 +298,6 @@ macro_ir: $(BUILD)/6_final.odb
 # The command judges both modes at both corners from files.odb and files.gds,
 # and the own scripts cover what it does not. Every check runs, and the
 # target fails if any of them failed.
-# A release run passes SIGNOFF_FLAGS="--record --release".
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check_floorplan scan_flush four_state check_cells clock_report layer_rc stage_margins macro_ir
 signoff: $(BUILD)/6_final.gds views
@@ -308,6 +307,12 @@ signoff: $(BUILD)/6_final.gds views
 		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Release
+# The release bars compare the figures with the record, so they run after a
+# sign-off run that wrote it, and in a folder of their own.
+release: signoff
+	signoff run signoff/$(DESIGN_NAME).toml --release --out build/signoff/release
 
 early: $(BUILD)/3_2_scan.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $<

@@ -7,8 +7,10 @@ takes range columns from the adjacent lidar DSP on the west edge, sends the labe
 and cluster records to the perception interconnect on the east edge, and is set up by
 software over APB on the north edge. The SoC has four of them, one per head.
 
-The figures in this note are those of the release run rel1 (run record Release run rel1)
-unless another run is named. Figures that depend on the SRAM macros (power, IR drop, the
+The power figures in this note are those of release 1.0 (run rel2, run record Release run
+rel2), and the others those of run rel1 (run record Release run rel1) unless another run is
+named. Both runs have the same outline, macro places and pins. Their clock figures differ
+by a few picoseconds (mean ``clk`` arrival 283.4 ps at SS in rel1 and 285.5 ps in rel2). Figures that depend on the SRAM macros (power, IR drop, the
 macros' timing) are estimates, because the macros have typical-only Liberty views.
 Sign-off derates the macros' cell delays by 10%.
 
@@ -176,17 +178,19 @@ Power
 =====
 
 The block's supply straps are on M9 (vertical), and its supply pins are those straps. In
-rel1 each supply has nine straps, 1.6 um wide and 21.5 to 25.2 um apart, running the full
-height of the die. There are no M8 straps, because the stacks from the rails of one supply
-passed through the M8 straps of the other and shorted VDD to VSS (run route-l2b). The M9
-straps are therefore joined to one another only through the rails, and the SoC grid must
-connect to every M9 strap and carry the current across them. Signals use M1 to M7 only.
+release 1.0 (run rel2) there are 15 pairs, VDD west and VSS east, 1.6 um wide with 2.0 um
+between them, at x = 9.23, 28.13, 41.90, 55.67, 62.91, 71.23, 87.91, 104.54, 121.23,
+128.47, 136.78, 153.09, 169.34, 185.65 and 202.66 um (pair centres), running the full
+height of the die. They are placed from the row segments (plan, section "Power grid").
+There are no M8 straps. The M9 straps are joined to one another only through the rails, so
+the SoC grid must connect to every M9 strap and carry the current across them. Signals use
+M1 to M7 only.
 
 Static IR drop is held within 2% on each rail, measured from ideal supplies at the block's
 M9 pins. The analysis adds 3 mW for each of the five pixel banks and 1 mW for each of the
-three 256-word macros to their Liberty power. Rel1 reads 50.2 mW on the bench workload,
-36.4 mW of it in the macros, and 2.64% of drop on VDD and VSS. The worst drop is at row
-segments that end at the west edge of a queue half and are fed from one strap over 16 um.
+three 256-word macros to their Liberty power. Rel2 reads 50.2 mW on the bench workload,
+36.4 mW of it in the macros, and 0.77% of drop on VDD and 0.55% on VSS, the worst at the
+cluster table's supply pin.
 In a hierarchy the drops of the levels add, so the 2% is shared out: if the SoC holds the
 whole path from bump to cell to 2%, the chip grid down to these pins gets one share and
 the block the other (for example 1% each), and the block must then be analysed again

@@ -20,3 +20,7 @@ place-rel1,4e32984,2,placement,20.4,0.0,-12.6,,,,68689,25.3,"release run from a 
 grt-rel1,4e32984,2,global route,30.1,0.0,15.0,0,,,,,"hold at SS 35.3 ps; 1,348 hold buffers; shift hold at FF 9.3 ps after the shift stage (331 buffers)"
 route-rel1,4e32984,2,detailed route,,,,0,0,,,,"0 router violations after five passes (11,040, 1,102, 508, 2, 0), 327,379 um of wire, 99 min 52 s on eight threads; ECO: +12.9 ps setup and +0.6 ps hold extracted, 12 flavour swaps, no routed repair"
 signoff-rel1,b7c98a4,2,sign-off,12.9,,9.8,,0,9051,69702,25.0,"SIGNOFF FAIL: ir 2.64% (limit 2%) and electrical (98 pins over the slew limit at SS) fail, 26 checks pass; power 50.2 mW; see release_rel1.rst"
+place-rel2,3872ea6,2,placement,20.1,0.0,-12.6,,,,69353,25.0,"release run rel2 from a clean clone of 3872ea6 (synthesis to global route built in the same folder from identical inputs at 3c220d9 and 1d3872e); ideal clocks; slew and capacitance repaired 15% inside their limits with case analysis lifted: 671 buffers in 8 nets (scan_en and test_mode trees)"
+grt-rel2,3872ea6,2,global route,50.0,0.0,14.9,0,,,,,"15 M9 strap pairs from the row segments (longest end 9.95 um, span 18.9 um); setup repaired to 50 ps (544 endpoints), hold at SS 32.9 ps; 1,397 hold buffers; clock tree 4,644 and shift stage 274 hold buffers"
+route-rel2,3872ea6,2,detailed route,,,,0,0,,,,"0 router violations after five passes (11,078, 1,112, 619, 4, 0), 328,562 um of wire, 98 min 36 s on eight threads; ECO: 11 flavour swaps, accepted in all four views (func FF hold 6.0 to 12.0 ps, shift FF 6.0 to 9.1 ps), no routed repair"
+signoff-rel2,3872ea6,2,sign-off,22.0,,9.1,,0,9162,70161,24.75,"release 1.0: SIGNOFF PASS, 28 checks; ir 0.77% VDD and 0.55% VSS, worst slew 301.5 ps at SS; own checks pass except layer_rc (M7 C 0.881 over 27 nets); see release_rel2.rst and correlation_rel2.rst"

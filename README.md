@@ -10,18 +10,21 @@ in `doc/plan.rst`, the ports and registers in `doc/interface.rst`.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of the release run (`rel1`): the five pixel banks standing
-along the south edge, the keep-out in the south-west corner, the two queue halves above the
-banks, the cluster table in the north-east, and the logic between and above them. The M9
-supply straps are not drawn.
+The picture shows the routed block of release 1.0 (run `rel2`): the five pixel banks
+standing along the south edge, the keep-out in the south-west corner, the two queue halves
+above the banks, the cluster table in the north-east, and the logic between and above them.
+The M9 supply straps are not drawn.
 
-**Status: not signed off.** `make signoff` was run once from a clean clone (commits
-4e32984 to b7c98a4, run `rel1`): synthesis to GDS, the hand-off views and the sign-off command with
-`--record`. The sign-off command's verdict was SIGNOFF FAIL: 26 checks pass, among them
-slack (setup and hold in both modes at every corner on extracted parasitics), drc, lvs and
-routing, and two fail, static IR drop (2.64% against 2%) and slew (98 pins at SS). Both
-misses stand in `signoff/pending` with their causes, and `runs/release_rel1.rst` records
-the run.
+**Release 1.0, commit 3872ea6: SIGNOFF PASS.** `make signoff` ran in a clone of 3872ea6
+that nothing touched until its verdict (run `rel2`): synthesis to GDS, the hand-off views,
+`signoff run --record` and the own checks. The sign-off command passed all 28 checks that
+apply, setup and hold in both modes at SS, TT and FF on extracted parasitics, static IR
+drop, slew, drc, lvs and routing among them. `signoff run --release` then ran on the same
+build and gave SIGNOFF PASS as well, 29 checks, the record of figures among them. Of the
+own checks, `layer_rc` fails on one item, M7 capacitance
+(open items). `runs/release_rel2.rst` records the run, `runs/correlation_rel2.rst` the layer
+RC and stage-margin correlation, and `runs/signoff.csv` the recorded figures. The block was
+not signed off at rel1, whose IR drop and slew misses this release closes.
 
 **RTL freeze.** The RTL is frozen at commit bb1c5eb, the last commit that changed `rtl/`.
 A later RTL change needs a reason from a report, a review finding or a failing test, given
@@ -31,31 +34,31 @@ in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, setup slack >= 0 | +12.9 ps (func, SS) on extracted parasitics; shift +2,550 ps | rel1 sign-off |
-| Hold at SS and FF | slack >= 0 | +9.8 ps (shift, FF), +10.2 ps (func, FF), +31.7 ps (func, SS) | rel1 sign-off |
-| APB clock | 10 ns, asynchronous | constrained; `constrained`, `crossings` and `sdc` pass | rel1 sign-off |
-| Uncertainty | setup 40 ps, hold 8 ps | in both SDCs; `sdc` pass | rel1 sign-off |
-| Port budgets | rng 500 ps, res 680 ps, APB and irq 5 ns, shift 2.5 ns | `sdc` and `constrained` pass; registers at ports within 34.6 ps of the mean clock arrival | rel1 sign-off |
-| Modes | func and shift, 8 chains, full scan, clock gates | 8 chains of 889 or 890 flops, 135 clock gates; scan flush passes on the final netlist | rel1, `make scan_flush` |
-| Clock tree | built from the clock-tree list | 7,024 `clk` registers at 249.0 to 314.4 ps at SS (skew 65.4 ps), clock slew 37.0 ps; `clocks` pass | rel1 |
-| SLVT share | at most 28% of instances | 25.0% of 69,702 cells without fill and taps | rel1, `make check_cells` |
-| Outline | 1.2:1, 54% starting utilization | 206.4 x 247.6 um die, aspect 1.1996; 53.5% at the start, 55.1% routed | rel1 |
-| Pins and keep-out | rng west, res east, APB north, 30 x 30 um keep-out | floorplan check pass | rel1 |
-| Routing layers | signals M1 to M7, supply straps M9 | 327,379 um of signal wire on M2 to M7, 0 router violations; `routing`, `lvs` and `drc` pass | rel1 |
-| Static IR drop | 2% per rail | **2.64% on VDD and VSS: miss** (`signoff/pending`) | rel1 sign-off |
-| Slew | Liberty's and the SDC's limits | **98 pins over 320 ps at SS: miss** (`signoff/pending`) | rel1 sign-off |
-| Power | (reported) | 50.2 mW on the bench workload, 36.4 mW of it in the macros | rel1 sign-off |
-| Frame latency | at most 32,000 cycles | 18,070 (workload), 30,664 (budget run) | rel1 sign-off |
-| Full frame in one cluster | at most 16,500 cycles | 16,432 | rel1 sign-off |
-| Size | about 50,000 instances | 63,057 cells after synthesis at LANES = 2; 69,702 placed cells without fill and taps | rel1 |
-| Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | all 12 pass on rel1 with the values fitted on route-l2b (0.901 to 1.001) | rel1, `make layer_rc` |
-| Stage margins | written, checked against sign-off | pass: no endpoint that a stage passed with its margin fails at sign-off; the 200 worst at global route lie within 49.6 ps of sign-off | rel1, `make stage_margins` |
-| Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | rel1 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | rel1 sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, setup slack >= 0 | +22.0 ps (func, SS) on extracted parasitics; shift +2,812 ps | rel2 sign-off |
+| Hold at SS and FF | slack >= 0 | +9.1 ps (shift, FF), +12.0 ps (func, FF), +32.0 ps (func, SS) | rel2 sign-off |
+| APB clock | 10 ns, asynchronous | constrained; `constrained`, `crossings` and `sdc` pass | rel2 sign-off |
+| Uncertainty | setup 40 ps, hold 8 ps | in both SDCs; `sdc` pass | rel2 sign-off |
+| Port budgets | rng 500 ps, res 680 ps, APB and irq 5 ns, shift 2.5 ns | `sdc` and `constrained` pass; registers at ports within 39.0 ps of the mean clock arrival | rel2 sign-off |
+| Modes | func and shift, 8 chains, full scan, clock gates | 8 chains of 889 or 890 flops; scan flush passes on the final netlist | rel2, `make scan_flush` |
+| Clock tree | built from the clock-tree list | mean `clk` arrival 285.5 ps at SS, skew 68.1 ps, clock slew 37.3 ps; `clocks` pass | rel2 sign-off |
+| SLVT share | at most 28% of instances | 24.75% of 70,161 cells without fill and taps | rel2, `make check_cells` |
+| Outline | 1.2:1, 54% starting utilization | 206.4 x 247.6 um die (51,099.6 um2, goal 50,600 to 51,600), aspect 1.1996; 53.5% at the start, 55.3% routed | rel2 sign-off |
+| Pins and keep-out | rng west, res east, APB north, 30 x 30 um keep-out | floorplan check pass | rel2 |
+| Routing layers | signals M1 to M7, supply straps M9 | 328,562 um of signal wire on M2 to M7, 0 router violations; `routing`, `lvs` and `drc` pass | rel2 sign-off |
+| Static IR drop | 2% per rail | 0.77% on VDD, 0.55% on VSS (2.64% at rel1); stacks to the macros' M4 pins at most 3.42 mV (0.49%) | rel2 sign-off, `make macro_ir` |
+| Slew | Liberty's and the SDC's limits | `electrical` pass; worst 301.5 ps at SS against 320 ps (98 pins over at rel1) | rel2 sign-off |
+| Power | (reported) | 50.2 mW on the bench workload, 36.4 mW of it in the macros | rel2 sign-off |
+| Frame latency | at most 32,000 cycles | 18,070 (workload), 30,664 (budget run) | rel2 sign-off |
+| Full frame in one cluster | at most 16,500 cycles | 16,432 | rel2 sign-off |
+| Size | about 50,000 instances | 63,057 cells after synthesis at LANES = 2; 70,161 placed cells without fill and taps | rel2 |
+| Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | 11 of 12 pass; **M7 capacitance 0.881 over 27 nets: miss** (values fitted on route-l2b) | rel2, `make layer_rc`, `runs/correlation_rel2.rst` |
+| Stage margins | written, checked against sign-off | pass: no endpoint that a stage passed with its written margin fails at sign-off; the 200 worst at global route lose at most 46.7 ps against the 50 ps margin | rel2, `make stage_margins`, `runs/correlation_rel2.rst` |
+| Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | rel2 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proven unobservable (`make mutant_proof`) | rel2 sign-off, `runs/mutant_proof.rst` |
+| CI time | about 20 minutes | 22:24 for `bash .ci/run` on a clean clone of 3872ea6 (flow and bench side by side) | landing check |
 
-The runs named here are in `runs/runs.csv` with the commit each was made from, and rel1 is
-described in `runs/release_rel1.rst`; its sign-off figures are in `runs/signoff.csv`. SRAM figures rest on the macros' typical-only Liberty views, so they are
-estimates.
+The runs named here are in `runs/runs.csv` with the commit each was made from. SRAM
+figures rest on the macros' typical-only Liberty views, so they are estimates.
 
 ## Building
 
@@ -74,7 +77,10 @@ project's sign-off and is configured in `signoff/tenerife_seg.toml`.
 | `make routed_image` | the picture of the routed block (`build/flow/routed.png`) |
 | `make layer_rc_fit` | layer RC values fitted to OpenRCX on the routed block, written into the build for adoption in `flow/tech/layer_rc.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for SS and FF, netlists, SDC for each mode |
-| `make signoff` | everything above, then `signoff run` with `--record` and the own checks |
+| `make signoff` | everything above, then `signoff run --record` and the own checks |
+| `make release` | `make signoff`, then `signoff run --release`, which compares the figures with the record just written |
+| `make correlation_record RUN=<run>` | writes `runs/correlation_<run>.rst` (layer RC and stage margins against sign-off) from a finished build |
+| `make mutant_proof` | the proof that the two surviving mutants never change a value that is read (outside CI) |
 | `make ci` | what CI runs: model checks, bench with coverage and mutants, the flow through scan stitching, the constraint and floorplan checks, and `signoff run --early` |
 
 `build/` holds every generated file and may be a link to a scratch disk.
@@ -88,7 +94,8 @@ project's sign-off and is configured in `signoff/tenerife_seg.toml`.
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | generated bench vectors |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings, the technology set-up and the OpenROAD stages |
+| `flow/` | the technology set-up (`flow/tech`), the OpenROAD stages (`flow/scripts`) and this block's own settings (`flow/block`) |
+| `formal/` | the mutant proof |
 | `scripts/` | the project's own checks (below) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
@@ -108,31 +115,42 @@ judge, and `make signoff` runs each of them after it.
 | `clock_report` | `scripts/clock_report.tcl` | insertion delay and skew of each clock, each mode and corner (a report) |
 | `layer_rc` | `scripts/layer_rc.tcl`, `scripts/layer_rc.py` | per-layer RC against OpenRCX, median 0.9 to 1.1 on M2 to M7 for nets over 20 um, and its calibration |
 | `stage_margins` | `scripts/stage_slacks.tcl`, `scripts/stage_margins.py` | stage margins against sign-off slack, and the 200 worst endpoints at global route within 60 ps |
+| `macro_ir` | `scripts/macro_boxes.tcl`, `scripts/macro_ir.py` | drop across the supply stacks from M9 to each macro's M4 pins, from the sign-off command's current files, within 2% |
 
 `check_cells`, `clock_report` and `stage_margins` were each seen to fail once on a broken
-input (`runs/first_full_pass.rst`), as were `scan_flush` (again after its chain-tail fix)
-and `four_state` earlier, and `layer_rc` with one layer's capacitance doubled. On the
-routed block of rel1 `check_floorplan`, `scan_flush`, `four_state`, `check_cells`,
-`layer_rc` and `stage_margins` pass, and `clock_report` wrote its reports
-(`runs/release_rel1.rst`).
-Static IR drop is the sign-off command's own `ir` check, fed at the M9 straps, which are
-the block's supply pins, with the macro powers of the specification.
+input (`runs/first_full_pass.rst`), as were `scan_flush` (again after its chain-tail fix),
+`four_state` earlier, `layer_rc` with one layer's capacitance doubled, and `macro_ir` on a
+current file with the macros' stacks removed and on an unparsed line. On the routed block of
+rel2 `make signoff` ran every one of them (`runs/release_rel2.rst`, section "Own checks").
+Static IR drop is the sign-off command's own `ir` check, fed at the M9 straps, which are the
+block's supply pins, with the macro powers of the specification.
 
 ## Open items
 
-- Sign-off fails on two checks (run rel1, `signoff/pending`): static IR drop is 2.64%
-  against 2%, since the M8 straps were taken out to end a VDD-VSS short, and 98 pins at
-  SS exceed the 320 ps slew limit (the `test_mode` net behind its port buffer, and nets
-  repaired on global-route parasitics to the limit itself). Setup, hold, drc, lvs and
-  every other check pass.
+- `layer_rc` fails on M7 capacitance: the median estimate over OpenRCX is 0.881 over 27 nets
+  of rel2, against 0.9 to 1.1 (0.901 over 16 nets on rel1). The values were fitted on
+  route-l2b, where M7 carried few long nets. `make layer_rc_fit` on rel2 gives 0.1418 fF/um
+  for M7 in place of 0.1243 and moves no other layer by more than 5%. Adopting it reruns
+  every stage, so it waits for the next run. M7 carries 0.5% of the signal wire (1,775 um).
+- Global route repairs to a setup margin of 50 ps, 20 ps more than before, because the
+  estimate does not see the detailed router's vias, which carried about half the extracted
+  resistance on the critical nets of rel1 (plan, section "Stage margins"). A via allowance
+  in the estimate, fitted as the layer RC is, has not been tried.
+- The kit's FF Liberty of the RVT simple cells has arcs on XOR2, XNOR2 and HA that its SS
+  view lacks, so the flow's two-corner sessions read some fast-corner hold up to 5.8 ps
+  optimistic. The global-route hold margin holds it, and the ECO's checks time one corner
+  a session (integration notes, section "Technology set-up").
+- CI takes about 22 minutes against its aim of 20. The flow branch is the whole critical
+  path, and global placement alone takes 11 to 12 minutes on about one core.
+- The size is over the plan's estimate of 50,000 instances at either lane count (76,186 cells
+  at four lanes, 63,057 at two), mostly in the neighbour testers and the ground lanes, and
+  the repairs bring rel2 to 70,161 placed cells.
 - Two mutants survive in `seg_cluster_control` (`cluster_count[0]` inverted and
   `state == FINISH` stuck at 1). `make mutant_proof` proves with `abc pdr`, at two and four
   lanes, that neither ever hands a reader a value other than the original's, since both
   readers sample `cluster_count` two cycles after `FINISH`, so no test can catch them.
   `make mutant_proof_control` shows the same check failing on an observable mutation, and
   `runs/mutant_proof.rst` records both runs, how the mutations are modelled and what the
-  proof leaves out.
-- The size is over the plan's estimate of 50,000 instances at either lane count (76,186 cells
-  at four lanes, 63,057 at two), mostly in the neighbour testers and the ground lanes.
-- Most logic is RVT, not LVT as the specification's technology section plans, because
-  synthesis and repair choose freely among the three flavours of the logic list.
+  proof leaves out. The sign-off command still counts both as survivors.
+- The grid has no M8 straps, although the requirements name M8 and M9 for power. The plan,
+  section "Power grid", gives the reason.
