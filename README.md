@@ -73,7 +73,7 @@ project's sign-off and is configured in `signoff/tenerife_seg.toml`.
 | `make synth` | technology set-up and ORFS synthesis (`LANES` = 2 by default) |
 | `make place` | floorplan, taps, power grid, global placement, scan stitching, placement |
 | `make grt` | clock tree, the shift stage (scan enable tree and shift hold) and global route |
-| `make gds` | detailed route, fill, the timing ECO (flavour swaps; a routed repair only for a miss), the final database, DEF, netlist and GDS |
+| `make gds` | detailed route, fill, the timing ECO (flavour swaps, then timed in both modes at SS and FF one corner a session and refused if any view breaks; a routed repair only for a miss), the final database, DEF, netlist and GDS |
 | `make routed_image` | the picture of the routed block (`build/flow/routed.png`) |
 | `make layer_rc_fit` | layer RC values fitted to OpenRCX on the routed block, written into the build for adoption in `flow/tech/layer_rc.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for SS and FF, netlists, SDC for each mode |
@@ -84,6 +84,13 @@ project's sign-off and is configured in `signoff/tenerife_seg.toml`.
 | `make ci` | what CI runs: model checks, bench with coverage and mutants, the flow through scan stitching, the constraint and floorplan checks, and `signoff run --early` |
 
 `build/` holds every generated file and may be a link to a scratch disk.
+
+CI runs `bash .ci/run` on a clean checkout in two branches side by side: the flow branch
+(synthesis through scan stitching, then `check_constraints`, `check_floorplan` and
+`early`) at `THREADS=8` on eight cores of its own, and the bench branch (`model-check`, then
+`bench-ci`) on the others. Each line is prefixed with its branch, `build/ci/` keeps each
+branch's log, and CI fails if either branch fails. `make ci` runs the same targets one
+after another.
 
 ## Layout of the repository
 
