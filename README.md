@@ -132,6 +132,19 @@ rel2 `make signoff` ran every one of them (`runs/release_rel2.rst`, section "Own
 Static IR drop is the sign-off command's own `ir` check, fed at the M9 straps, which are the
 block's supply pins, with the macro powers of the specification.
 
+## Closed in release 1.0
+
+- Static IR drop: strap pairs placed from the row segments; 0.77% and 0.55% against 2.64%
+  at rel1.
+- Slew: control-net trees and repair 15% inside the limits; worst 301.5 ps at SS against
+  98 pins over 320 ps at rel1.
+- The ECO times both modes at SS and FF, one corner a session, and agreed with sign-off
+  within 0.1 ps in every view.
+- Stage margins set from the measured losses to sign-off, with their causes in the plan,
+  section "Stage margins", and the correlation record of each release run.
+- The surviving mutants' proof is kept (`make mutant_proof`), the flavour policy and the
+  APB requester's rules are stated, and CI runs its two branches side by side.
+
 ## Open items
 
 - `layer_rc` fails on M7 capacitance: the median estimate over OpenRCX is 0.881 over 27 nets
