@@ -55,7 +55,7 @@ in its commit.
 | Stage margins | written, checked against sign-off | pass: no endpoint that a stage passed with its written margin fails at sign-off; the 200 worst at global route lose at most 46.7 ps against the 50 ps margin | rel2, `make stage_margins`, `runs/correlation_rel2.rst` |
 | Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | rel2 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proven unobservable (`make mutant_proof`) | rel2 sign-off, `runs/mutant_proof.rst` |
-| CI time | about 20 minutes | 22:24 for `bash .ci/run` on a clean clone of 3872ea6 (flow and bench side by side) | landing check |
+| CI time | about 20 minutes | 22:24 and 24:40 for `bash .ci/run` on clean clones of 3872ea6 and 9b4cf3c (flow and bench side by side; 31:31 in sequence) | landing checks |
 
 The runs named here are in `runs/runs.csv` with the commit each was made from. SRAM
 figures rest on the macros' typical-only Liberty views, so they are estimates.
