@@ -234,7 +234,7 @@ documents before the release run rel2.
      - Low
      - The interface states what the bridge assumes of the APB requester and why it is
        safe (section "APB access").
-     - ``+test=apb``; back-to-back transfers are argued, not simulated
+     - ``+test=apb``, with three bursts of back-to-back transfers
    * - P10
      - CI took 26 to 27 minutes against its 20-minute aim.
      - Low

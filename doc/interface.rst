@@ -394,7 +394,7 @@ The wait states of an access to the core depend on the phase between the clocks 
 not be relied on, but ``apb_pready`` rises no later than the eighth ``pclk`` cycle of the
 access phase while both clocks run at their nominal rates. ``apb_pready``,
 ``apb_prdata`` and ``apb_pslverr`` come from registers (``apb_pready`` is also forced low
-by ``presetn``). ``apb_prdata`` and ``apb_pslverr`` change only on the edge that raises
+by ``presetn``), and ``apb_pready`` is high only in the cycle that completes an access. ``apb_prdata`` and ``apb_pslverr`` change only on the edge that raises
 ``apb_pready`` and under ``presetn``, so they keep their values until the next answer.
 
 A requester that breaks the rules above is not supported. For example, one that keeps
@@ -402,9 +402,12 @@ A requester that breaks the rules above is not supported. For example, one that 
 cycle taken up as a second transfer, and a write would be applied twice. Address or data
 that change after the setup phase are ignored.
 
-The testbench's requester leaves at least one idle cycle between transfers, so a setup
-phase in the cycle right after a completion is covered by the reasoning above and not by
-a simulation run.
+Test ``apb`` of the testbench runs three bursts in which ``apb_psel`` stays high and each
+setup phase follows a completion in the next cycle (reset values and writes with RUN at
+0, refused writes while the core is busy, and the ``FRAME_DONE`` clear). Every read, every
+``apb_pslverr`` and the wait states of the bridge's own registers are checked, and
+``apb_pready`` must be low in every setup phase of a burst. The bursts run at one phase
+between the clocks only, and none is cut by a reset or runs in test mode.
 
 An access completes with ``apb_pslverr`` high, ``apb_prdata`` = 0 and no effect in these
 cases:
