@@ -431,18 +431,25 @@ Layer RC
 
 The per-layer resistance and capacitance used before detailed routing come from
 ``flow/tech/layer_rc.csv``, which names the source of every row. M2 to M7 and the two
-``set_wire_rc`` rows are fitted to OpenRCX on the first routed block (run route-l2b, 3,578
-signal nets and 395 clock nets over 20 um). M1 keeps the platform's values (its
-capacitance is a placeholder, and M1 carries little routing), M8 and M9 take their
-resistance from the platform's extraction rules, and the vias keep the platform's values.
+``set_wire_rc`` rows are fitted to OpenRCX on the routed block of release 1.0 (run
+route-rel2, 3,412 signal nets and 384 clock nets over 20 um). M1 keeps the platform's
+values (its capacitance is a placeholder, and M1 carries little routing), M8 and M9 take
+their resistance from the platform's extraction rules, and the vias keep the platform's
+values.
 
-The platform's own values, fitted on other designs, read too high on route-l2b: the median
-capacitance ratio reached 1.363 on M6 and resistance 1.10 to 1.16 on M2 to M4, and 8 of
-the 12 checks failed. The fit solves each layer's R and C by least squares on every net's
-relative error, so a short net weighs as much as a long one, and then scales each layer
-until the median ratio of the nets that it carries is 1. Fitted on half of the nets, it
-held the other half within 0.94 to 1.07. Rel1 was built with the fitted values from the
-floorplan on, and ``make layer_rc`` on its routed block passes.
+The platform's own values, fitted on other designs, read too high on the first routed
+block (route-l2b): the median capacitance ratio reached 1.363 on M6 and resistance 1.10 to
+1.16 on M2 to M4, and 8 of the 12 checks failed. The fit solves each layer's R and C by
+least squares on every net's relative error, so a short net weighs as much as a long one,
+and then scales each layer until the median ratio of the nets that it carries is 1. Fitted
+on half of the nets, it held the other half within 0.94 to 1.07.
+
+M7 is the exception. It carries the most wire of only 6 to 27 nets over 20 um on any of
+our blocks, and the ratios of single nets scatter from 0.5 to 1.3, so the median moves
+from block to block by more than the band of 0.9 to 1.1. The fit of route-l2b read
+0.901 on rel1 and 0.881 on rel2, and the refit on route-rel2 read 0.864 on rel3. M2 to M6
+stay within 0.96 to 1.03 on rel1 to rel3. Timing is hardly touched, since M7 holds 0.2 to
+0.5% of the signal wire (708.7 um on rel3).
 
 .. list-table::
    :header-rows: 1
@@ -453,55 +460,54 @@ floorplan on, and ``make layer_rc`` on its routed block passes.
      - R, fitted (ohm/um)
      - C, platform (fF/um)
      - C, fitted (fF/um)
-     - Median R ratio, rel1
-     - Median C ratio, rel1
+     - Median R ratio, rel3
+     - Median C ratio, rel3
    * - M2
      - 46.23
-     - 30.92
+     - 31.10
      - 0.1845
-     - 0.1470
-     - 1.000
-     - 0.973
+     - 0.1499
+     - 1.001
+     - 1.004
    * - M3
      - 36.33
-     - 32.06
+     - 31.95
      - 0.1540
-     - 0.1624
+     - 0.1605
      - 1.000
-     - 0.999
+     - 1.002
    * - M4
      - 20.31
-     - 18.09
+     - 18.11
      - 0.1894
-     - 0.1484
+     - 0.1502
      - 1.000
-     - 0.996
+     - 0.990
    * - M5
      - 19.30
-     - 19.05
+     - 19.07
      - 0.1716
-     - 0.1474
+     - 0.1542
      - 1.000
-     - 0.989
+     - 1.013
    * - M6
      - 11.86
-     - 11.96
+     - 11.99
      - 0.1761
-     - 0.1120
-     - 1.000
-     - 0.974
+     - 0.1126
+     - 1.001
+     - 1.024
    * - M7
      - 12.53
-     - 12.61
+     - 12.57
      - 0.1470
-     - 0.1243
-     - 1.001
-     - 0.901
+     - 0.1418
+     - 1.000
+     - 0.864
 
 A ratio is the estimate over the OpenRCX value, with each net counted on the layer that
-carries most of its wire. Note that M7 capacitance sits at 0.901 over only 16 nets, right
-at the edge of the window. The full figures are in the run record Correlation and
-margins, run rel1.
+carries most of its wire. M7 capacitance misses the window on rel3 (above). The full
+figures are in the run record Correlation and margins, run rel3.
 
 What a new block changes
 ------------------------

@@ -24,3 +24,8 @@ place-rel2,3872ea6,2,placement,20.1,0.0,-12.6,,,,69353,25.0,"release run rel2 fr
 grt-rel2,3872ea6,2,global route,50.0,0.0,14.9,0,,,,,"15 M9 strap pairs from the row segments (longest end 9.95 um, span 18.9 um); setup repaired to 50 ps (544 endpoints), hold at SS 32.9 ps; 1,397 hold buffers; clock tree 4,644 and shift stage 274 hold buffers"
 route-rel2,3872ea6,2,detailed route,,,,0,0,,,,"0 router violations after five passes (11,078, 1,112, 619, 4, 0), 328,562 um of wire, 98 min 36 s on eight threads; ECO: 11 flavour swaps, accepted in all four views (func FF hold 6.0 to 12.0 ps, shift FF 6.0 to 9.1 ps), no routed repair"
 signoff-rel2,3872ea6,2,sign-off,22.0,,9.1,,0,9162,70161,24.75,"release 1.0: SIGNOFF PASS, 28 checks; ir 0.77% VDD and 0.55% VSS, worst slew 301.5 ps at SS; own checks pass except layer_rc (M7 C 0.881 over 27 nets); see release_rel2.rst and correlation_rel2.rst"
+place-rel3,46af2d3,2,placement,33.8,0.0,-12.4,,,,69364,25.0,"release run rel3 from a clean clone of 46af2d3, the layer RC refitted on route-rel2; ideal clocks; slew and capacitance repaired 15% inside their limits, control net trees 673 buffers in 11 nets"
+grt-rel3,46af2d3,2,global route,50.2,0.0,15.0,0,,,,,"setup -26.2 ps before repair, 432 endpoints repaired; hold at SS 31.2 ps; 1,277 hold buffers; clock tree 5,012 and shift stage 313 hold buffers"
+route-rel3,46af2d3,2,detailed route,,,,0,0,,,,"0 router violations after seven passes (11,123, 1,244, 670, 23, 3, 3, 0), 332,003 um of wire, 98 min 14 s on eight threads; ECO: 14 flavour swaps, accepted in all four views, no routed repair"
+signoff-rel3,46af2d3,2,sign-off,46.0,,4.7,,0,9178,70448,24.66,"SIGNOFF PASS with --record, 28 checks; --release after it SIGNOFF PASS, 29 checks, record 18 of 18; ir 0.77% VDD and 0.58% VSS, worst slew 306.1 ps at SS; own checks pass except layer_rc (M7 C 0.864 over 6 nets, pending); see release_rel3.rst and correlation_rel3.rst"
+grt-buf,46af2d3 with global_place.tcl changed,2,global route,50.6,0.0,7.6,0,,,,,"4,072 synthesis buffers away from ports removed before global placement, four threads; global placement 4 min 59 s; 394 endpoints repaired; hold at FF 15.0 ps after repair and 7.6 ps after legalization; not routed; see global_placement.rst"

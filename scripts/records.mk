@@ -5,7 +5,7 @@
 # never starts a stage, so a missing file stops it. The fitted layer RC names
 # its database but not its run, so the run is kept here and must change
 # together with flow/tech/layer_rc.csv.
-LAYER_RC_FIT_RUN ?= rel2
+LAYER_RC_FIT_RUN ?= route-rel2
 RECORD_INPUTS = $(addprefix $(BUILD)/layer_rc/,report.csv nets.csv wires.tsv) \
 	$(foreach stage,place cts grt signoff,$(BUILD)/margins/$(stage).tsv) $(TECH)/layer_rc.tcl $(SPEF_SLOW) $(SPEF_FAST)
 
