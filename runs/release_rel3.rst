@@ -9,14 +9,15 @@ again from synthesis.
 Cause and fix
 -------------
 
-The own check ``layer_rc`` failed on rel2 on one item, M7 capacitance, at 0.881 over 27
-nets. The layer RC then in use had been fitted on route-l2b, where M7 carried few long
-nets. We refitted M2 to M7 on rel2's routed block (``make layer_rc_fit``, 3,412 signal
-nets) and adopted the fit. It raised M7's capacitance from 0.1243 to 0.1418 fF/um and moved
-no other layer by more than 5%::
+The own check ``layer_rc`` failed on rel2 on one item, with the layer RC fitted on
+route-l2b, where M7 carried few long nets::
 
-    rel2  FAIL M7 C: median estimate/extracted 0.881 over 27 nets      (fit of route-l2b)
-    rel2  M7 C: median estimate/extracted 1.00 over 27 nets             (refit, before adoption)
+    rel2  FAIL M7 C: median estimate/extracted 0.881 over 27 nets
+
+We refitted M2 to M7 on rel2's routed block (``make layer_rc_fit``, 3,412 signal nets) and
+adopted the fit. It raised M7's capacitance from 0.1243 to 0.1418 fF/um and moved no other
+layer by more than 5%. The fit scales each layer until the median ratio of its nets is 1,
+so it reads 1.0 on rel2 by construction.
 
 It did not hold on the next block. On rel3, M7 carries the most wire of only 6 signal
 nets over 20 um, and their median reads 0.864::
@@ -24,10 +25,11 @@ nets over 20 um, and their median reads 0.864::
     rel3  FAIL M7 C: median estimate/extracted 0.864 over 6 nets
 
 The ratios of single M7 nets spread from 0.52 to 1.30 on rel2 (with the fit then in use)
-and from 0.71 to 1.25 on rel3, so a median over 6 to 27 nets moves by more than the band of 0.9 to 1.1 from one
-block to the next. Every other item passes (0.990 to 1.024). This is the second fit that
-read 1.0 on the block it came from and missed on the next, so ``layer_rc`` stands in the
-pending list. The correlation record of this run has the full table.
+and from 0.71 to 1.25 on rel3, so a median over 6 to 27 nets moves by more than the band
+of 0.9 to 1.1 from one block to the next. Every other item passes (0.990 to 1.024). This
+is the second fit that read 1.0 on the block it came from and missed on the next, so
+``layer_rc`` stands in the pending list. The correlation record of this run has the full
+table.
 
 Stages
 ------
