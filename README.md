@@ -58,7 +58,7 @@ in its commit.
 | Stage margins | written, checked against sign-off | pass: no endpoint that a stage passed with its written margin fails at sign-off; the 200 worst at global route lie within 35.2 ps of their sign-off slack | rel3, `make stage_margins`, `runs/correlation_rel3.rst` |
 | Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | rel3 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proven unobservable (`make mutant_proof`) | rel3 sign-off, `runs/mutant_proof.rst` |
-| CI time | about 20 minutes | 22:24 and 24:40 for `bash .ci/run` on clean clones of 3872ea6 and 9b4cf3c (flow and bench side by side; 31:31 in sequence) | landing checks |
+| CI time | about 20 minutes | 21:13 for `bash .ci/run` on a clean clone of 09839c5 with an empty HOME (22:24 and 24:40 at 3872ea6 and 9b4cf3c; flow and bench side by side) | landing checks |
 
 The runs named here are in `runs/runs.csv` with the commit each was made from. SRAM
 figures rest on the macros' typical-only Liberty views, so they are estimates.
@@ -167,7 +167,7 @@ block's supply pins, with the macro powers of the specification.
   view lacks, so the flow's two-corner sessions read some fast-corner hold up to 5.8 ps
   optimistic. The global-route hold margin holds it, and the ECO's checks time one corner
   a session (integration notes, section "Technology set-up").
-- CI takes about 22 minutes against its aim of 20. The flow branch is the whole critical
+- CI takes 21 to 25 minutes against its aim of 20. The flow branch is the whole critical
   path, and global placement alone takes 11 to 12 minutes on about one core, most of it in
   the placer's one-at-a-time removal of the synthesis buffers. Removing them in bulk first
   halved the stage in a run to global route (`runs/global_placement.rst`), but lowered FF
