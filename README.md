@@ -176,6 +176,12 @@ block's supply pins, with the macro powers of the specification.
 - The placer's timing-driven net weights are set by three input ports that drive nothing
   (-5 ns), so the critical nets get a weight of 1.13 at most. Full weights lost 60 ps of
   placement slack in one trial, so they are left as they are (`runs/global_placement.rst`).
+- Hold at FF is +4.7 ps in shift and +6.0 ps in func on rel3 (+9.1 and +12.0 ps on rel2).
+  The ECO's swaps work in func with both corners in one session. Its worst endpoints were
+  a path from `scan_in[0]` behind two RVT buffers, which have no slower flavour, and a
+  direct scan link in shift, which swaps made in func do not see (`runs/release_rel3.rst`).
+- `make release` stops before `signoff run --release` when an own check fails, as it did
+  on rel3, so the release bars were run by hand there.
 - The size is over the plan's estimate of 50,000 instances at either lane count (76,186 cells
   at four lanes, 63,057 at two), mostly in the neighbour testers and the ground lanes, and
   the repairs bring rel3 to 70,448 placed cells.
