@@ -254,11 +254,15 @@ layer_rc: $(BUILD)/6_final.odb
 
 # New layer RC values fitted to OpenRCX on the routed block, written into the
 # build. Adopting them means copying the file over flow/tech/layer_rc.csv,
-# which reruns every stage from the floorplan.
+# which reruns every stage from the floorplan. LAYER_RC_FIT_ALSO names the
+# flow folders of earlier routed blocks, each holding its 6_final.odb and the
+# layer_rc folder that make layer_rc left, to fit over as well.
+LAYER_RC_FIT_ALSO ?=
 layer_rc_fit: $(BUILD)/6_final.odb
 	WORK_DIR=$(BUILD)/layer_rc FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< $(OPENROAD) scripts/layer_rc.tcl 2>&1 \
 		| tee $(BUILD)/logs/layer_rc_fit.log
 	python3 scripts/layer_rc.py calibrate --work $(BUILD)/layer_rc --layer-rc $(TECH)/layer_rc.tcl --db $< \
+		$(foreach other,$(LAYER_RC_FIT_ALSO),--also $(other)/layer_rc $(other)/6_final.odb) \
 		--csv flow/tech/layer_rc.csv --out $(BUILD)/layer_rc/layer_rc.csv 2>&1 | tee -a $(BUILD)/logs/layer_rc_fit.log
 
 # Endpoint slacks at each stage against sign-off

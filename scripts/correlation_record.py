@@ -19,7 +19,8 @@ STAGES = stage_margins.STAGES
 COLUMNS = stage_margins.COLUMNS
 COLUMN_TITLES = {"setup_slow": "setup at SS", "hold_slow": "hold at SS", "hold_fast": "hold at FF"}
 REPORT_COLUMNS = ["kind", "layer", "nets", "median_share", "median_ratio_r", "median_ratio_c"]
-FIT_SOURCE = re.compile(r"OpenRCX fit on (\S+) \(sha1 ([0-9a-f]+)\) over (\d+) signal nets")
+FIT_SOURCE = re.compile(r"OpenRCX fit on ((?:\S+ \(sha1 [0-9a-f]+\)(?:, )?)+) over (\d+) signal nets")
+FIT_DATABASE = re.compile(r"(\S+) \(sha1 ([0-9a-f]+)\)")
 
 
 class RecordError(Exception):
@@ -138,23 +139,27 @@ def read_values(tcl_path, csv_path, fit_run, runs_path):
         if match:
             fits.add(match.groups())
         values[layer] = {"resistance": built[0], "capacitance": built[1],
-                         "source": fit_run if match else row["source"]}
+                         "source": ", ".join(fit_run) if match else row["source"]}
 
-    # One fit names one run. The table's source line gives the database and
-    # its hash only, so the run name comes from the caller and must be a
+    # One fit names one run for each routed block that it was made on. The
+    # table's source line gives each database and its hash only, so the run
+    # names come from the caller, in the same order, and each must be a
     # detailed-route row of the runs table.
     if len(fits) > 1:
-        raise RecordError(f"{csv_path}: M2 to M7 come from {len(fits)} different fits, one run name cannot cover them")
+        raise RecordError(f"{csv_path}: M2 to M7 come from {len(fits)} different fits, one list of runs cannot cover them")
     fit = None
     if fits:
-        if not fit_run:
-            raise RecordError(f"{csv_path} holds an OpenRCX fit, and no run was named for it (--fit-run)")
+        named, nets = fits.pop()
+        databases = FIT_DATABASE.findall(named)
+        if len(fit_run) != len(databases):
+            raise RecordError(f"{csv_path} holds an OpenRCX fit on {len(databases)} routed blocks, "
+                              f"and {len(fit_run)} runs were named for it (--fit-run)")
         with open(need_file(runs_path), newline="") as handle:
             stages = {row["run"]: row["stage"] for row in csv.DictReader(handle)}
-        if stages.get(fit_run) != "detailed route":
-            raise RecordError(f"{runs_path}: {fit_run} is not a detailed-route run")
-        database, digest, nets = fits.pop()
-        fit = {"database": database, "sha1": digest, "nets": int(nets)}
+        for run in fit_run:
+            if stages.get(run) != "detailed route":
+                raise RecordError(f"{runs_path}: {run} is not a detailed-route run")
+        fit = {"databases": databases, "nets": int(nets)}
     return values, fit
 
 
@@ -273,9 +278,10 @@ def write_record(args, layer_data, margin_data):
     lines += list_table(["Layer", "Median R ratio", "Median C ratio", "Nets", "R (ohm/um)", "C (fF/um)", "Fitted on"],
                         rows, [8, 12, 12, 8, 12, 12, 24])
     if fit:
+        blocks = [f"{database} (sha1 {digest}) of {run}" for (database, digest), run in zip(fit["databases"], args.fit_run)]
         lines += paragraph(f"""
-            The values fitted on {args.fit_run} are those of ``flow/tech/layer_rc.csv``, an OpenRCX fit
-            on {fit['database']} (sha1 {fit['sha1']}) over {fit['nets']:,} signal nets.""")
+            The values fitted on {", ".join(args.fit_run)} are those of ``flow/tech/layer_rc.csv``, an
+            OpenRCX fit on {", ".join(blocks)}, over {fit['nets']:,} signal nets.""")
 
     lines += ["Stage margins", "-------------", ""]
     lines += paragraph("""
@@ -321,7 +327,8 @@ def main():
     parser.add_argument("--build", type=Path, required=True, help="the build's flow folder")
     parser.add_argument("--tech", type=Path, required=True, help="the build's technology set-up")
     parser.add_argument("--layer-rc-csv", type=Path, default=Path("flow/tech/layer_rc.csv"))
-    parser.add_argument("--fit-run", default="", help="the run the fitted layer RC comes from")
+    parser.add_argument("--fit-run", nargs="*", default=[],
+                        help="the runs the fitted layer RC comes from, in the order of its databases")
     parser.add_argument("--runs", type=Path, default=Path("runs/runs.csv"))
     parser.add_argument("--plan", type=Path, default=Path("doc/plan.rst"))
     parser.add_argument("--scripts", type=Path, default=Path("flow/scripts"))
