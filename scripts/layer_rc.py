@@ -86,7 +86,7 @@ def plain(name):
 
 
 def read_spef(path):
-    """Total wire resistance (ohm) and capacitance (fF) of every net, coupling included."""
+    """Total wire resistance (ohm), capacitance (fF, coupling included) and coupling capacitance of every net."""
     names = {}
     totals = {}
     scale = {}
@@ -109,12 +109,14 @@ def read_spef(path):
                 if net is not None:
                     raise InputError(f"{path}: *D_NET {words[1]} inside another net")
                 name = names.get(words[1], words[1])
-                net = [0.0, float(words[2]) * scale["*C_UNIT"]]
+                net = [0.0, float(words[2]) * scale["*C_UNIT"], 0.0]
                 totals[plain(name)] = net
                 section = None
             elif keyword == "*RES":
                 section = "res"
-            elif keyword in ("*CONN", "*CAP"):
+            elif keyword == "*CAP":
+                section = "cap"
+            elif keyword == "*CONN":
                 section = None
             elif keyword == "*END":
                 section = None
@@ -125,6 +127,11 @@ def read_spef(path):
                 section = None
             elif section == "res":
                 net[0] += float(words[3]) * scale["*R_UNIT"]
+            elif section == "cap" and len(words) == 4:
+                # A coupling capacitor names both nodes; a ground one names one
+                net[2] += float(words[3]) * scale["*C_UNIT"]
+            elif section == "cap" and len(words) != 3:
+                raise InputError(f"{path}: cannot read '{line.strip()}'")
     if not totals or net is not None:
         raise InputError(f"{path}: no *D_NET, or the last one has no *END")
     return totals
@@ -153,7 +160,7 @@ def collect(nets, extracted):
         if plain(name) not in extracted:
             errors.append(f"{name} is not in the SPEF")
             continue
-        resistance, capacitance = extracted[plain(name)]
+        resistance, capacitance, coupling = extracted[plain(name)]
         if resistance <= 0 or capacitance <= 0:
             errors.append(f"{name} has no extracted resistance or capacitance")
             continue
@@ -163,7 +170,8 @@ def collect(nets, extracted):
         layer = main_layer(net)
         share = net["length"][layer] / total
         samples.append({"name": name, "type": net["type"], "net": net, "length": total, "layer": layer,
-                        "share": share, "resistance": resistance, "capacitance": capacitance})
+                        "share": share, "resistance": resistance, "capacitance": capacitance,
+                        "coupling": coupling / capacitance})
     return samples, errors
 
 
@@ -364,7 +372,27 @@ def calibrate(arguments, blocks, layers, vias):
         table = layer_table(samples, "SIGNAL")
         print_table(table, f"signal nets of {database} with the fitted values")
         tables.append((database, table))
+    print_coupling(blocks)
     return tables
+
+
+def print_coupling(blocks):
+    """How each layer's C ratios follow the share of coupling to other nets in the extracted C."""
+    print("C ratio against the coupling share of the extracted C, signal nets by main layer")
+    print(f"{'layer':<6} {'nets':>6} {'share':>6} {'corr':>6} {'C below':>8} {'C above':>8}  block")
+    for database, samples in blocks:
+        for layer in JUDGED:
+            group = [sample for sample in samples if sample["type"] == "SIGNAL" and sample["layer"] == layer]
+            if len(group) < 3:
+                continue
+            shares = [sample["coupling"] for sample in group]
+            middle = statistics.median(shares)
+            below = [sample["ratio_c"] for sample in group if sample["coupling"] < middle]
+            above = [sample["ratio_c"] for sample in group if sample["coupling"] >= middle]
+            spread = numpy.std(shares) > 0 and numpy.std([sample["ratio_c"] for sample in group]) > 0
+            corr = numpy.corrcoef(shares, [sample["ratio_c"] for sample in group])[0, 1] if spread else None
+            print(f"{layer:<6} {len(group):>6} {middle:>6.2f} {show(corr, 2):>6} {show(statistics.median(below) if below else None):>8} "
+                  f"{show(statistics.median(above)):>8}  {database}")
 
 
 def read_block(work, spef=None):
