@@ -152,3 +152,47 @@ before the change goes in.
 The change is not in the flow yet. Global placement feeds every later stage, so it goes in
 with the next release run, which is the first run that will route and sign it off. No
 detailed route, ECO or sign-off has been run on ``grt-buf``.
+
+Second run, on the layer RC of rel4
+-----------------------------------
+
+Run ``grt-buf2`` repeated the change on commit 5d019bc (the layer RC fitted over rel1 to
+rel3), again on four threads, beside release run rel4, which built the same commit
+unchanged on eight threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - rel4
+     - ``grt-buf2``
+   * - global placement
+     - 9 min 4 s
+     - 4 min 26 s (four threads)
+   * - placement: WNS (ideal clocks), cell area
+     - +15.8 ps, 26,931 um2
+     - +16.1 ps, 26,909 um2
+   * - clock tree: hold buffers
+     - 4,115
+     - 4,329
+   * - global route: WNS before and after repair
+     - -15.8 ps, +52.9 ps
+     - -24.2 ps, +50.5 ps
+   * - global route: hold buffers, wire, overflow
+     - 1,346, 437,326 um, 0
+     - 1,401, 427,877 um, 0
+   * - global route: hold at FF and SS after repair and legalization
+     - +15.0 ps, +37.1 ps
+     - +14.5 ps, +34.0 ps
+   * - cells at global route, cell area
+     - 70,830, 27,771 um2
+     - 69,569, 27,669 um2
+
+Hold at FF after legalization stayed at 14.5 ps this time, so the 7.6 ps of ``grt-buf``
+came with that one placement and does not follow from the change itself. The other figures
+repeat: the stage takes half the time, and setup, area and overflow end where the unchanged
+flow ends, with 2% less wire. The change is still not in the flow: it needs a release run
+of its own to route and sign it off, and release run rel4 went ahead without it, so that
+the layer RC fit is judged alone. Neither ``grt-buf`` nor ``grt-buf2``
+has been detail-routed.

@@ -29,3 +29,4 @@ grt-rel3,46af2d3,2,global route,50.2,0.0,15.0,0,,,,,"setup -26.2 ps before repai
 route-rel3,46af2d3,2,detailed route,,,,0,0,,,,"0 router violations after seven passes (11,123, 1,244, 670, 23, 3, 3, 0), 332,003 um of wire, 98 min 14 s on eight threads; ECO: 14 flavour swaps, accepted in all four views, no routed repair"
 signoff-rel3,46af2d3,2,sign-off,46.0,,4.7,,0,9178,70448,24.66,"SIGNOFF PASS with --record, 28 checks; --release after it SIGNOFF PASS, 29 checks, record 18 of 18; ir 0.77% VDD and 0.58% VSS, worst slew 306.1 ps at SS; own checks pass except layer_rc (M7 C 0.864 over 6 nets, pending); see release_rel3.rst and correlation_rel3.rst"
 grt-buf,46af2d3 with global_place.tcl changed,2,global route,50.6,0.0,7.6,0,,,,,"4,072 synthesis buffers away from ports removed before global placement, four threads; global placement 4 min 59 s; 394 endpoints repaired; hold at FF 15.0 ps after repair and 7.6 ps after legalization; not routed; see global_placement.rst"
+grt-buf2,5d019bc with global_place.tcl changed,2,global route,50.5,0.0,14.5,0,,,69569,,"synthesis buffers away from ports removed before global placement again, four threads, on the layer RC of rel4; global placement 4 min 26 s (rel4 9 min 4 s on eight); setup -24.2 ps before repair; hold at SS 34.0 ps; 1,401 hold buffers; 427,877 um of global-route wire; not routed; see global_placement.rst"
