@@ -314,9 +314,13 @@ signoff: $(BUILD)/6_final.gds views
 
 # Release
 # The release bars compare the figures with the record, so they run after a
-# sign-off run that wrote it, and in a folder of their own.
-release: signoff
-	signoff run signoff/$(DESIGN_NAME).toml --release --out build/signoff/release
+# sign-off run that wrote it, and in a folder of their own. They run even when
+# sign-off or an own check failed, so that one run shows every result, and the
+# target then fails.
+release: $(BUILD)/6_final.gds views
+	status=0; $(MAKE) signoff || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml --release --out build/signoff/release || status=1; \
+	exit $$status
 
 early: $(BUILD)/3_2_scan.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $<

@@ -81,7 +81,7 @@ project's sign-off and is configured in `signoff/tenerife_seg.toml`.
 | `make layer_rc_fit` | layer RC values fitted to OpenRCX on the routed block, written into the build for adoption in `flow/tech/layer_rc.csv` |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for SS and FF, netlists, SDC for each mode |
 | `make signoff` | everything above, then `signoff run --record` and the own checks |
-| `make release` | `make signoff`, then `signoff run --release`, which compares the figures with the record just written |
+| `make release` | `make signoff`, then `signoff run --release`, which compares the figures with the record just written; the release bars run even when sign-off or an own check failed, and the target then fails |
 | `make correlation_record RUN=<run>` | writes `runs/correlation_<run>.rst` (layer RC and stage margins against sign-off) from a finished build |
 | `make mutant_proof` | the proof that the two surviving mutants never change a value that is read (outside CI) |
 | `make ci` | what CI runs: model checks, bench with coverage and mutants, the flow through scan stitching, the constraint and floorplan checks, and `signoff run --early` |
@@ -180,8 +180,6 @@ block's supply pins, with the macro powers of the specification.
   The ECO's swaps work in func with both corners in one session. Its worst endpoints were
   a path from `scan_in[0]` behind two RVT buffers, which have no slower flavour, and a
   direct scan link in shift, which swaps made in func do not see (`runs/release_rel3.rst`).
-- `make release` stops before `signoff run --release` when an own check fails, as it did
-  on rel3, so the release bars were run by hand there.
 - The size is over the plan's estimate of 50,000 instances at either lane count (76,186 cells
   at four lanes, 63,057 at two), mostly in the neighbour testers and the ground lanes, and
   the repairs bring rel3 to 70,448 placed cells.
