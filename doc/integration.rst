@@ -445,11 +445,42 @@ and then scales each layer until the median ratio of the nets that it carries is
 on half of the nets, it held the other half within 0.94 to 1.07.
 
 M7 is the exception. It carries the most wire of only 6 to 27 nets over 20 um on any of
-our blocks, and the ratios of single nets scatter from 0.5 to 1.3, so the median moves
-from block to block by more than the band of 0.9 to 1.1. The fit of route-l2b read
-0.901 on rel1 and 0.881 on rel2, and the refit on route-rel2 read 0.864 on rel3. M2 to M6
-stay within 0.96 to 1.03 on rel1 to rel3. Timing is hardly touched, since M7 holds 0.2 to
-0.5% of the signal wire (708.7 um on rel3).
+our blocks, and a net's ratio follows the share of its extracted capacitance that couples
+to other nets: on every layer and block the correlation is -0.75 to -0.98 (``make
+layer_rc_fit`` prints the table). M7 is lightly used, so some of its nets run alone and read
+1.2 to 1.6, and others run beside a bus and read 0.6 to 0.9. On M2 to M6, hundreds of
+nets hold the median steady; on M7 it follows how many of its few nets run alone, which
+changes from block to block. Three values have been tried, each on a block routed with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Values
+     - M7 C (fF/um)
+     - Judged on
+     - M7 C median
+   * - fit of route-l2b
+     - 0.1243
+     - rel1, rel2
+     - 0.901 over 16 nets, 0.881 over 27
+   * - fit of route-rel2
+     - 0.1418
+     - rel3
+     - 0.864 over 6 nets
+   * - fit of route-rel1, route-rel2 and route-rel3, each layer set midway between the
+       blocks' medians
+     - 0.1578
+     - rel4
+     - 1.299 over 15 nets
+
+On rel4, the median M7 net had 12% of its extracted capacitance in coupling, against 38 to
+48% on rel1 to rel3. Read with the same values (``layer_rc.py check`` on one block's
+extraction with the other's set-up), rel3 and rel4 differ by a factor of about 1.4: 0.930
+and 1.299 with rel4's values, 0.864 and 1.190 with rel3's. The band allows a factor of 1.22,
+so no single M7 capacitance puts both inside it. The flow keeps the fit of route-rel2, which release 1.1
+(rel3) was built with, and the miss stands in ``signoff/pending``. Timing is hardly touched,
+since M7 holds 0.2 to 0.5% of the signal wire (708.7 um on rel3).
 
 .. list-table::
    :header-rows: 1
@@ -569,8 +600,12 @@ run ``make layer_rc`` on its first routed block. When a median leaves 0.9 to 1.1
 M7, the values are fitted again:
 
 1. ``make layer_rc_fit`` extracts the routed final database with OpenRCX, fits the values
-   and writes ``build/flow/layer_rc/layer_rc.csv``. It prints the old and new values and
-   the medians that the new values give on the same nets.
+   and writes ``build/flow/layer_rc/layer_rc.csv``. It prints the old and new values, the
+   medians that the new values give on the same nets, and how each layer's ratios follow
+   the coupling share. ``LAYER_RC_FIT_ALSO`` names the flow folders of earlier routed
+   blocks (each with its ``6_final.odb`` and the ``layer_rc`` folder of ``make layer_rc``)
+   to fit over as well; each layer is then set midway between the highest and lowest of
+   the blocks' medians.
 2. Copy that file over ``flow/tech/layer_rc.csv`` and commit it. Its first line names the
    generator, and each fitted row names the database and its hash.
 3. The technology set-up is rebuilt, and since every stage's input stamp holds the

@@ -5,7 +5,7 @@
 # never starts a stage, so a missing file stops it. The fitted layer RC names
 # its databases but not their runs, so the runs are kept here, in the order of
 # the databases, and must change together with flow/tech/layer_rc.csv.
-LAYER_RC_FIT_RUN ?= route-rel3 route-rel2 route-rel1
+LAYER_RC_FIT_RUN ?= route-rel2
 RECORD_INPUTS = $(addprefix $(BUILD)/layer_rc/,report.csv nets.csv wires.tsv) \
 	$(foreach stage,place cts grt signoff,$(BUILD)/margins/$(stage).tsv) $(TECH)/layer_rc.tcl $(SPEF_SLOW) $(SPEF_FAST)
 

@@ -20,14 +20,18 @@ that nothing touched until its verdict (run `rel3`): synthesis to GDS, the hand-
 `signoff run --record` and the own checks. The sign-off command passed all 28 checks that
 apply, setup and hold in both modes at SS, TT and FF on extracted parasitics, static IR
 drop, slew, drc, lvs and routing among them. `signoff run --release` then ran by hand on
-the same build, because `make release` stops when an own check fails, and gave SIGNOFF PASS
-as well, 29 checks, the record of figures among them (18 of 18 within 2%). Of the own
+the same build, because `make release` then stopped when an own check failed (it now runs
+the release bars regardless), and gave SIGNOFF PASS as well, 29 checks, the record of
+figures among them (18 of 18 within 2%). Of the own
 checks, `layer_rc` fails on one item, M7 capacitance, and stands in `signoff/pending` (open items).
 `runs/release_rel3.rst` records the run, `runs/correlation_rel3.rst` the layer RC and
 stage-margin correlation, and `runs/signoff.csv` the recorded figures. Release 1.1 differs
 from release 1.0 (run `rel2`, commit 3872ea6, `runs/release_rel2.rst`) only in the layer
 RC that the flow uses before detailed routing. The commits after 46af2d3 change run records,
-documents and the testbench, and no stage input.
+documents, the testbench, the layer RC fitting and record scripts and the `make release`
+recipe, and no stage input: the layer RC of a third attempt (run `rel4`, commit 5d019bc,
+`runs/release_rel4.rst`) also gave SIGNOFF PASS, but with +1.9 ps of setup and a larger
+layer RC miss, so rel3's values were restored unchanged.
 
 **RTL freeze.** The RTL is frozen at commit bb1c5eb, the last commit that changed `rtl/`.
 A later RTL change needs a reason from a report, a review finding or a failing test, given
@@ -54,7 +58,7 @@ in its commit.
 | Frame latency | at most 32,000 cycles | 18,070 (workload), 30,664 (budget run) | rel3 sign-off |
 | Full frame in one cluster | at most 16,500 cycles | 16,432 | rel3 sign-off |
 | Size | about 50,000 instances | 63,057 cells after synthesis at LANES = 2; 70,448 placed cells without fill and taps | rel3 |
-| Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | 11 of 12 pass; **M7 capacitance 0.864 over 6 nets: miss**, pending (values fitted on route-rel2; 0.881 over 27 nets on rel2 with the fit of route-l2b) | rel3, `make layer_rc`, `runs/correlation_rel3.rst` |
+| Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | 11 of 12 pass; **M7 capacitance 0.864 over 6 nets: miss after three attempts**, pending (values fitted on route-rel2; 0.881 over 27 nets on rel2 with the fit of route-l2b; 1.299 over 15 nets on rel4 with a fit over rel1 to rel3) | rel3, `make layer_rc`, `runs/correlation_rel3.rst`, `runs/release_rel4.rst` |
 | Stage margins | written, checked against sign-off | pass: no endpoint that a stage passed with its written margin fails at sign-off; the 200 worst at global route lie within 35.2 ps of their sign-off slack | rel3, `make stage_margins`, `runs/correlation_rel3.rst` |
 | Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | rel3 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proven unobservable (`make mutant_proof`) | rel3 sign-off, `runs/mutant_proof.rst` |
@@ -78,7 +82,7 @@ project's sign-off and is configured in `signoff/tenerife_seg.toml`.
 | `make grt` | clock tree, the shift stage (scan enable tree and shift hold) and global route |
 | `make gds` | detailed route, fill, the timing ECO (flavour swaps, then timed in both modes at SS and FF one corner a session and refused if any view breaks; a routed repair only for a miss), the final database, DEF, netlist and GDS |
 | `make routed_image` | the picture of the routed block (`build/flow/routed.png`) |
-| `make layer_rc_fit` | layer RC values fitted to OpenRCX on the routed block, written into the build for adoption in `flow/tech/layer_rc.csv` |
+| `make layer_rc_fit` | layer RC values fitted to OpenRCX on the routed block, and on earlier ones named in `LAYER_RC_FIT_ALSO`, written into the build for adoption in `flow/tech/layer_rc.csv`; also prints how each layer's ratios follow the coupling share |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for SS and FF, netlists, SDC for each mode |
 | `make signoff` | everything above, then `signoff run --record` and the own checks |
 | `make release` | `make signoff`, then `signoff run --release`, which compares the figures with the record just written; the release bars run even when sign-off or an own check failed, and the target then fails |
@@ -151,14 +155,17 @@ block's supply pins, with the macro powers of the specification.
 
 ## Open items
 
-- `layer_rc` fails on M7 capacitance, and stands in `signoff/pending`. The median estimate
-  over OpenRCX is 0.864 over 6 nets of rel3, against 0.9 to 1.1. Two fits have missed: the
-  one of route-l2b read 0.881 over 27 nets on rel2, and the refit on route-rel2, adopted for
-  rel3, read 0.864. Each reads 1.0 on the block it was fitted on. The ratios of single M7
-  nets scatter from 0.5 to 1.3, and M7 carries the most wire of only 6 to 27 nets over
-  20 um, so their median moves by more than the band between blocks (integration notes,
-  section "Layer RC"). M7 holds 0.2% of the signal wire on rel3 (708.7 um). A third,
-  different attempt is still to be made.
+- `layer_rc` fails on M7 capacitance after three different attempts, and stands in
+  `signoff/pending` with its figure and cause. The median estimate over OpenRCX is 0.864
+  over 6 nets of rel3, against 0.9 to 1.1. The fit of route-l2b read 0.881 over 27 nets on
+  rel2, the refit on route-rel2 read 0.864 on rel3, and a fit over the blocks of rel1 to
+  rel3, set midway between their medians, read 1.299 over 15 nets on rel4. A net's ratio
+  follows the share of its capacitance that couples to other wires, on every layer, and M7
+  carries the most wire of only 6 to 27 nets over 20 um, so its median follows how many of
+  them run alone. Read with the same values, rel3 and rel4 differ by a factor of about 1.4,
+  more than the band's 1.22, so no single M7 value can hold both (integration notes,
+  section "Layer RC"; `runs/release_rel4.rst`). M7 holds 0.2% of the signal wire on rel3
+  (708.7 um).
 - Global route repairs to a setup margin of 50 ps, 20 ps more than before, because the
   estimate does not see the detailed router's vias, which carried about half the extracted
   resistance on the critical nets of rel1 (plan, section "Stage margins"). A via allowance
@@ -170,9 +177,11 @@ block's supply pins, with the macro powers of the specification.
 - CI takes 21 to 25 minutes against its aim of 20. The flow branch is the whole critical
   path, and global placement alone takes 11 to 12 minutes on about one core, most of it in
   the placer's one-at-a-time removal of the synthesis buffers. Removing them in bulk first
-  halved the stage in a run to global route (`runs/global_placement.rst`), but lowered FF
-  hold after legalization at global route to 7.6 ps in that run. It is not in the flow,
-  because it changes every later stage and has not been routed or signed off.
+  halved the stage in two runs to global route (`runs/global_placement.rst`). The first
+  lowered FF hold after legalization at global route to 7.6 ps; the second, on the layer
+  RC of rel4, ended at 14.5 ps against the unchanged flow's 15.0, with the same setup and
+  area. It is not in the flow, because it changes every later stage and has not been
+  routed or signed off.
 - The placer's timing-driven net weights are set by three input ports that drive nothing
   (-5 ns), so the critical nets get a weight of 1.13 at most. Full weights lost 60 ps of
   placement slack in one trial, so they are left as they are (`runs/global_placement.rst`).
