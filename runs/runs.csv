@@ -30,3 +30,7 @@ route-rel3,46af2d3,2,detailed route,,,,0,0,,,,"0 router violations after seven p
 signoff-rel3,46af2d3,2,sign-off,46.0,,4.7,,0,9178,70448,24.66,"SIGNOFF PASS with --record, 28 checks; --release after it SIGNOFF PASS, 29 checks, record 18 of 18; ir 0.77% VDD and 0.58% VSS, worst slew 306.1 ps at SS; own checks pass except layer_rc (M7 C 0.864 over 6 nets, pending); see release_rel3.rst and correlation_rel3.rst"
 grt-buf,46af2d3 with global_place.tcl changed,2,global route,50.6,0.0,7.6,0,,,,,"4,072 synthesis buffers away from ports removed before global placement, four threads; global placement 4 min 59 s; 394 endpoints repaired; hold at FF 15.0 ps after repair and 7.6 ps after legalization; not routed; see global_placement.rst"
 grt-buf2,5d019bc with global_place.tcl changed,2,global route,50.5,0.0,14.5,0,,,69569,,"synthesis buffers away from ports removed before global placement again, four threads, on the layer RC of rel4; global placement 4 min 26 s (rel4 9 min 4 s on eight); setup -24.2 ps before repair; hold at SS 34.0 ps; 1,401 hold buffers; 427,877 um of global-route wire; not routed; see global_placement.rst"
+place-rel4,5d019bc,2,placement,15.8,0.0,-12.9,,,,69364,25.0,"release run rel4 from a clean clone of 5d019bc, the layer RC fitted over rel1 to rel3 (third layer RC attempt); ideal clocks"
+grt-rel4,5d019bc,2,global route,52.9,0.0,15.0,0,,,,,"setup -15.8 ps before repair, 421 endpoints repaired; hold at SS 37.1 ps; 1,346 hold buffers; clock tree 4,115 and shift stage 661 hold buffers; 437,326 um of global-route wire"
+route-rel4,5d019bc,2,detailed route,,,,0,0,,,,"0 router violations after five passes (10,946, 1,180, 584, 4, 0), 329,392 um of wire (1,279 um on M7), 102 min 16 s on eight threads; ECO: 42 flavour swaps, accepted in all four views, no routed repair"
+signoff-rel4,5d019bc,2,sign-off,1.9,,10.8,,0,9220,70830,24.59,"SIGNOFF PASS with --record, 28 checks; release bars not run; own checks fail on layer_rc (M7 C 1.299 over 15 nets) and stage_margins (one of the 200 worst at global route 62.4 ps from sign-off); not adopted, rel3 stays release 1.1; see release_rel4.rst and correlation_rel4.rst"

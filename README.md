@@ -30,8 +30,9 @@ from release 1.0 (run `rel2`, commit 3872ea6, `runs/release_rel2.rst`) only in t
 RC that the flow uses before detailed routing. The commits after 46af2d3 change run records,
 documents, the testbench, the layer RC fitting and record scripts and the `make release`
 recipe, and no stage input: the layer RC of a third attempt (run `rel4`, commit 5d019bc,
-`runs/release_rel4.rst`) also gave SIGNOFF PASS, but with +1.9 ps of setup and a larger
-layer RC miss, so rel3's values were restored unchanged.
+`runs/release_rel4.rst`, `runs/correlation_rel4.rst`) also gave SIGNOFF PASS, but with
++1.9 ps of setup, a larger layer RC miss and a `stage_margins` failure on that path, so
+rel3's values were restored unchanged.
 
 **RTL freeze.** The RTL is frozen at commit bb1c5eb, the last commit that changed `rtl/`.
 A later RTL change needs a reason from a report, a review finding or a failing test, given
