@@ -44,7 +44,7 @@ endef
 
 # Technology set-up
 $(STAMPS)/tech.hash: FORCE
-	$(call stamp,flow/tech/make_tech.py flow/tech/layer_rc.csv,$(PLATFORM_DIR))
+	$(call stamp,flow/tech/make_tech.py flow/tech/layer_rc.csv flow/block/dont_use.txt flow/block/clock_cells.txt,$(PLATFORM_DIR))
 
 $(TECH)/done: $(STAMPS)/tech.hash
 	python3 flow/tech/make_tech.py --out $(TECH)

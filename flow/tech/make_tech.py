@@ -24,11 +24,10 @@ SIGNAL_LAYERS = ("M2", "M7")
 CLOCK_LAYERS = ("M4", "M7")
 POWER_LAYERS = ("M8", "M9")
 
-# Our own bars on top of the platform's
+# Our own bars on top of the platform's, for every block. A block adds its own
+# in its dont_use.txt.
 OWN_DONT_USE = {
     "DFFHQx4_ASAP7_75t_*": "Yosys maps every flop to it and it has no scan twin",
-    "DFFL*_ASAP7_75t_*": "every register is on the rising edge",
-    "DHL*_ASAP7_75t_*": "the design holds no latch, and DLL stays free for scan lockups",
 }
 
 # Barred from the optimizers but placed by name: clock gates by the wrapper, scan flops by the scan script
@@ -36,9 +35,6 @@ PLACED_BY_NAME = ["ICGx*_ASAP7_75t_*", "SDFHx*_ASAP7_75t_*"]
 
 HOLD_CELLS = ["BUFx2", "BUFx3", "BUFx4"]
 HOLD_FLAVOURS = ["L", "R"]
-
-# The test clock mux puts one AO22 on the clock path
-CLOCK_MUX_CELLS = ["AO22x2_ASAP7_75t_L"]
 
 PHYSICAL_CELLS = ["TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
 
@@ -127,6 +123,19 @@ def read_kit(platform):
     return kit
 
 
+def block_cells(path):
+    """Cell names or patterns of a block list, each with its reason."""
+    cells = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split(maxsplit=1)
+        if len(words) < 2:
+            raise SetupError(f"{path.name} line {number}: {words[0]} has no reason")
+        cells[words[0]] = words[1]
+    return cells
+
+
 def flavour_of(cell):
     match = re.search(r"_ASAP7_75t_(L|R|SL)$", cell)
     if not match:
@@ -134,9 +143,9 @@ def flavour_of(cell):
     return match.group(1)
 
 
-def build_lists(kit):
+def build_lists(kit, block):
     liberty_all = set().union(*kit["liberty"].values())
-    dont_use = list(kit["config"]["DONT_USE_CELLS"]) + list(OWN_DONT_USE)
+    dont_use = list(kit["config"]["DONT_USE_CELLS"]) + list(OWN_DONT_USE) + list(block["dont_use"])
     barred = expand(dont_use, liberty_all)
     named = expand(PLACED_BY_NAME, liberty_all)
     clock_gates = expand(["ICGx*_ASAP7_75t_L"], liberty_all)
@@ -149,7 +158,7 @@ def build_lists(kit):
 
     # Clock tree: LVT buffers, inverters and clock gates
     clock = {cell for cell in kit["liberty"][("L", "SS")] if re.match(r"(BUFx\d+f?|INVx\d+|CKINVDCx[\dp]+)_ASAP7_75t_L$", cell)}
-    clock = (clock - barred) | clock_gates | set(CLOCK_MUX_CELLS)
+    clock = (clock - barred) | clock_gates | set(block["clock"])
 
     hold = {f"{cell}_ASAP7_75t_{suffix}" for cell in HOLD_CELLS for suffix in HOLD_FLAVOURS}
 
@@ -272,12 +281,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
     parser.add_argument("--layer-rc", type=Path, default=REPOSITORY / "flow" / "tech" / "layer_rc.csv")
+    parser.add_argument("--block", type=Path, default=REPOSITORY / "flow" / "block")
     parser.add_argument("--out", type=Path, default=REPOSITORY / "build" / "tech")
     arguments = parser.parse_args()
 
     try:
         kit = read_kit(arguments.platform)
-        lists, dont_use = build_lists(kit)
+        block = {"dont_use": block_cells(arguments.block / "dont_use.txt"),
+                 "clock": block_cells(arguments.block / "clock_cells.txt")}
+        lists, dont_use = build_lists(kit, block)
         errors = check(kit, lists, dont_use)
         tracks = track_lines(arguments.platform, kit)
         rows = read_layer_rc(arguments.layer_rc)
