@@ -3,6 +3,7 @@
 # Design and macros
 set block_design tenerife_seg
 set block_macros {fakeram7_2048x39 fakeram7_256x32 fakeram_256x64}
+set block_macro_clock_pin clk
 
 # Test ports
 # The shift stage gives each constant test port a buffer beside its pin,

@@ -21,7 +21,7 @@ close $file
 set barred_for_tree {}
 foreach cell [get_lib_cells */*] {
     set name [get_name $cell]
-    if {[string match fakeram* $name] || [dict exists $clock_cells $name] || ![dict exists $allowed $name]} {
+    if {$name in $block_macros || [dict exists $clock_cells $name] || ![dict exists $allowed $name]} {
         continue
     }
     set usable 1
@@ -43,7 +43,7 @@ foreach cell [get_lib_cells */*] {
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
+        set pin [$inst findITerm $block_macro_clock_pin]
         lappend macro_pins $pin
         $pin disconnect
     }
@@ -150,7 +150,7 @@ foreach pin $macro_pins {
     $pin connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "%s/clk by %s from %s, %.1f um from its driver" [[$pin getInst] getName] \
+    puts [format "%s/%s by %s from %s, %.1f um from its driver" [[$pin getInst] getName] $block_macro_clock_pin \
         [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
     incr index
 }
@@ -373,8 +373,9 @@ foreach corner {slow fast} {
     report_clock_skew -hold -scenes $corner -digits 1 > $reports/clock_skew_hold_$corner.rpt
 }
 set file [open $reports/macro_clock.rpt w]
-foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
-    set pin [get_pins [get_full_name $macro]/clk]
+set macro_filter [join [lmap master $block_macros {format "ref_name == %s" $master}] " || "]
+foreach macro [get_cells -hierarchical -filter $macro_filter *] {
+    set pin [get_pins [get_full_name $macro]/$block_macro_clock_pin]
     puts $file [format "%-40s early %6.1f late %6.1f" [get_full_name $pin] \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }

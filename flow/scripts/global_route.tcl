@@ -58,7 +58,7 @@ repair_timing -setup -setup_margin $setup_margin
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend macro_clock_pins [get_pins [$inst getName]/clk]
+        lappend macro_clock_pins [get_pins [$inst getName]/$block_macro_clock_pin]
     }
 }
 if {[llength $macro_clock_pins] == 0} {

@@ -71,7 +71,7 @@ close $file
 set usable_cells {}
 foreach cell [get_lib_cells */*] {
     set name [get_name $cell]
-    if {[string match fakeram* $name]} {
+    if {$name in $block_macros} {
         continue
     }
     set usable [dict exists $allowed $name]
