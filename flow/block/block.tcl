@@ -12,6 +12,14 @@ set block_scan_enable scan_en
 set block_test_ports {test_mode scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                       scan_out[6] scan_out[7]}
 
+# Scan chains
+# Chain i runs from scan_in[i] to scan_out[i]. A synchronizer's first stage is
+# found by its instance name and always keeps its second stage behind it.
+set block_scan_chains 8
+set block_scan_in scan_in
+set block_scan_out scan_out
+set block_synchronizer_first *first_stage*
+
 # Clocks
 # In shift the APB registers take the core clock through the mux's test leg,
 # which the clock-tree stage hangs on the core tree (leave the mux empty for

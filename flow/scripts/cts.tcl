@@ -272,7 +272,7 @@ dict for {chain members} $chains {
     for {set index 0} {$index < [llength $members]} {incr index} {
         set inst [lindex $members $index]
         set unit [list $inst]
-        if {[string match *first_stage* [$inst getName]]} {
+        if {[string match $block_synchronizer_first [$inst getName]]} {
             incr index
             lappend unit [lindex $members $index]
         }
@@ -299,7 +299,7 @@ dict for {chain members} $chains {
         lappend order {*}[concat {*}$leaf_order]
     }
 
-    # The chain's head stays behind scan_in's port buffer.
+    # The chain's head stays behind its scan input's port buffer.
     set previous [[[lindex $members 0] findITerm SI] getNet]
     set position 0
     foreach inst $order {
