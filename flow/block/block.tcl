@@ -29,3 +29,9 @@ set block_test_clock_mux apb_clock_mux/mux
 set block_test_clock_leg B1
 set block_func_clock_leg A1
 set block_func_clock pclk
+
+# Paths reported after placement
+# Report name and the macro master whose outputs start the paths, or the
+# register name pattern that ends them.
+set block_report_macro_outputs {bank_read fakeram7_2048x39}
+set block_report_registers {tester *tester*}

@@ -43,7 +43,7 @@ repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # Flavour recovery
 # Paths with slack to spare go back to slower, low-leakage flavours, which
-# keeps SLVT under its cap of 28% of instances.
+# keeps SLVT under its cap.
 repair_timing -recover_power 100 -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
@@ -59,17 +59,20 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
     > $reports/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/hold_fast.rpt
 
-# Bank reads (c4) and tester paths
-set bank_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_2048x39" *] \
-    -filter "direction == output"]
-report_checks -path_delay max -corner slow -from $bank_outputs -group_path_count 5 -digits 1 > $reports/setup_bank_read.rpt
-set tester_registers {}
-foreach cell [all_registers -cells] {
-    if {[string match *tester* [get_full_name $cell]]} {
-        lappend tester_registers $cell
-    }
+# Block paths
+foreach {name master} $block_report_macro_outputs {
+    set outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master" *] -filter "direction == output"]
+    report_checks -path_delay max -corner slow -from $outputs -group_path_count 5 -digits 1 > $reports/setup_$name.rpt
 }
-report_checks -path_delay max -corner slow -to $tester_registers -group_path_count 5 -digits 1 > $reports/setup_tester.rpt
+foreach {name pattern} $block_report_registers {
+    set registers {}
+    foreach cell [all_registers -cells] {
+        if {[string match $pattern [get_full_name $cell]]} {
+            lappend registers $cell
+        }
+    }
+    report_checks -path_delay max -corner slow -to $registers -group_path_count 5 -digits 1 > $reports/setup_$name.rpt
+}
 utl::teeStringBegin
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
