@@ -35,3 +35,9 @@ set block_func_clock pclk
 # register name pattern that ends them.
 set block_report_macro_outputs {bank_read fakeram7_2048x39}
 set block_report_registers {tester *tester*}
+
+# Floorplan and cell targets
+set block_utilization 0.54
+set block_aspect 1.2
+set block_keepout 30.0
+set block_keepout_layers {M1 M2 M3 M4}

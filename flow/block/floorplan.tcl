@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 # Utilization counts cells, taps and macros over the core. The tap stage puts
 # about eight taps and end caps on each row (end caps on every row segment
 # beside the banks, taps every 50 um in the band), which is estimated here.
-set utilization 0.54
-set aspect 1.2
+set utilization $block_utilization
+set aspect $block_aspect
 set margin 1.08
 set tap_area [expr {0.108 * 0.27}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
@@ -55,9 +55,9 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # Keep-out for the process and temperature monitor
 # Hard placement blockage, and routing blockages on M1 to M4 only, so that
 # signals can still cross it from M5 up.
-set keepout 30.0
+set keepout $block_keepout
 create_blockage -region [list 0 0 $keepout $keepout]
-foreach layer {M1 M2 M3 M4} {
+foreach layer $block_keepout_layers {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
         0 0 [expr {round($keepout * $dbu)}] [expr {round($keepout * $dbu)}]
 }
