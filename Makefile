@@ -198,7 +198,7 @@ $(BUILD)/6_final.spef: $(BUILD)/6_final.odb $(SCRIPTS)/extract.tcl
 
 # Cell lists, SLVT share and clock-net cells of the routed block
 check_cells: $(BUILD)/6_final.odb
-	INPUT_DB=$< TECH_DIR=$(TECH) HOLD_RECORDS=$(BUILD)/reports openroad -no_init -no_splash -exit scripts/check_cells.tcl 2>&1 \
+	INPUT_DB=$< TECH_DIR=$(TECH) HOLD_RECORDS=$(BUILD)/reports BLOCK_DIR=$(BLOCK_DIR) openroad -no_init -no_splash -exit scripts/check_cells.tcl 2>&1 \
 		| tee $(BUILD)/logs/check_cells.log
 
 # Clock insertion delay and skew in each mode at each corner

@@ -1,9 +1,12 @@
 # SLVT share, cell lists, clock-net cells and hold-repair cells of a layout
 
-if {![info exists ::env(INPUT_DB)] || ![info exists ::env(TECH_DIR)] || ![info exists ::env(HOLD_RECORDS)]} {
-    puts "FAIL setup: INPUT_DB, TECH_DIR and HOLD_RECORDS must be set"
-    exit 1
+foreach name {INPUT_DB TECH_DIR HOLD_RECORDS BLOCK_DIR} {
+    if {![info exists ::env($name)]} {
+        puts "FAIL setup: INPUT_DB, TECH_DIR, HOLD_RECORDS and BLOCK_DIR must be set"
+        exit 1
+    }
 }
+source $::env(BLOCK_DIR)/block.tcl
 if {![file exists $::env(INPUT_DB)]} {
     puts "FAIL setup: no database $::env(INPUT_DB)"
     exit 1
@@ -79,7 +82,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock]} {
-        if {[string match fakeram* $name]} {
+        if {$name in $block_macros} {
             incr macros
         } else {
             dict lappend other_blocks $name [$inst getName]
@@ -111,7 +114,7 @@ dict for {name instances} $masters {
         }
     }
 }
-set cap 28.0
+set cap $block_slvt_cap
 set functional [expr {$cells - $physical_cells}]
 if {$functional == 0} {
     report 0 slvt_share "no standard cells other than physical-only ones"
@@ -156,7 +159,7 @@ foreach name $unlisted {
 }
 dict for {name instances} $other_blocks {
     incr offenders [llength $instances]
-    puts "  block $name is no fakeram macro: [counted [llength $instances] instances], for example [lindex $instances 0]"
+    puts "  block $name is not one of the block's macros: [counted [llength $instances] instances], for example [lindex $instances 0]"
 }
 report [expr {$offenders == 0}] cell_lists [format "%s of %d masters and %d macros, %s outside the lists" \
     [counted [expr {$cells + $macros}] instances] [dict size $masters] $macros [counted $offenders instances]]
@@ -175,13 +178,16 @@ report [expr {$offenders == 0}] dont_use "[counted $offenders instances] match o
 # through must be a clock-tree cell, dummy loads with a floating output too. A
 # clock that enters any other pin is reported, because that net then carries
 # the clock as data.
-set clock_mux [$block findInst apb_clock_mux/mux]
-if {$clock_mux eq "NULL"} {
-    report 0 clock_cells "test clock mux apb_clock_mux/mux not found"
-    exit 1
+set clock_mux ""
+if {$block_test_clock_mux ne ""} {
+    set clock_mux [$block findInst $block_test_clock_mux]
+    if {$clock_mux eq "NULL"} {
+        report 0 clock_cells "test clock mux $block_test_clock_mux not found"
+        exit 1
+    }
 }
 set pending {}
-foreach port {clk pclk} {
+foreach port $block_clock_ports {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         report 0 clock_cells "clock port $port is missing or unconnected"
@@ -216,7 +222,7 @@ while {[llength $pending] > 0} {
             set output GCLK
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set output Y
-        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin in {CLK clk}} {
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin in [list CLK $block_macro_clock_pin]} {
             incr sinks
             continue
         }

@@ -1,19 +1,20 @@
 # Clock insertion delay and skew of one mode at one corner
 
-foreach name {INPUT_DB TECH_DIR PLATFORM_DIR CORNER MODE REPORT} {
+foreach name {INPUT_DB TECH_DIR PLATFORM_DIR BLOCK_DIR CORNER MODE REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts stderr "clock_report: $name is not set"
         exit 1
     }
 }
 set mode $::env(MODE)
-set clocks_of_mode {func {clk pclk} shift {clk}}
+source $::env(BLOCK_DIR)/block.tcl
+set clocks_of_mode $block_mode_clocks
 if {$::env(CORNER) ni {slow fast}} {
     puts stderr "clock_report: CORNER must be slow or fast, not $::env(CORNER)"
     exit 1
 }
 if {![dict exists $clocks_of_mode $mode]} {
-    puts stderr "clock_report: MODE must be func or shift, not $mode"
+    puts stderr "clock_report: MODE must be one of [dict keys $clocks_of_mode], not $mode"
     exit 1
 }
 set root [file dirname [file dirname [file normalize [info script]]]]

@@ -29,6 +29,8 @@ set block_test_clock_mux apb_clock_mux/mux
 set block_test_clock_leg B1
 set block_func_clock_leg A1
 set block_func_clock pclk
+set block_clock_ports {clk pclk}
+set block_mode_clocks {func {clk pclk} shift {clk}}
 
 # Paths reported after placement
 # Report name and the macro master whose outputs start the paths, or the
@@ -41,3 +43,4 @@ set block_utilization 0.54
 set block_aspect 1.2
 set block_keepout 30.0
 set block_keepout_layers {M1 M2 M3 M4}
+set block_slvt_cap 28.0
