@@ -172,7 +172,7 @@ check_constraints: $(BUILD)/3_2_scan.odb
 
 
 check_floorplan: $(BUILD)/3_2_scan.odb
-	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	PLACED_DB=$< BLOCK_DIR=$(BLOCK_DIR) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 $(BUILD)/placed.png: $(BUILD)/3_3_place.odb $(SCRIPTS)/image.tcl $(SCRIPTS)/shrink_png.py
 	QT_QPA_PLATFORM=offscreen INPUT_DB=$< IMAGE=$(BUILD)/placed_full.png $(OPENROAD) $(SCRIPTS)/image.tcl

@@ -1,6 +1,7 @@
 # Floorplan and scan targets on a placed database
 
 read_db $::env(PLACED_DB)
+source $::env(BLOCK_DIR)/block.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,8 +22,8 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_height / $die_width}]
-if {$aspect < 1.19 || $aspect > 1.21} {
-    miss [format "die aspect %.3f, outside 1.19 to 1.21" $aspect]
+if {abs($aspect - $block_aspect) > 0.01} {
+    miss [format "die aspect %.3f, outside %.2f to %.2f" $aspect [expr {$block_aspect - 0.01}] [expr {$block_aspect + 0.01}]]
 }
 if {[$die xMin] != 0 || [$die yMin] != 0} {
     miss "die does not start at the origin"
@@ -34,14 +35,15 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
-if {abs($utilization - 54.0) > 1.0} {
-    miss [format "utilization %.2f%%, target 54%% within a point" $utilization]
+set target [expr {100 * $block_utilization}]
+if {abs($utilization - $target) > 1.0} {
+    miss [format "utilization %.2f%%, target %.0f%% within a point" $utilization $target]
 }
 
 # Keep-out at the south-west corner
-# A hard placement blockage and routing obstructions on M1 to M4, and nothing
-# above M4, so that signals can cross from M5 up.
-set keepout [expr {round(30.0 * $dbu)}]
+# A hard placement blockage and routing obstructions on the keep-out's layers,
+# and nothing above them, so that signals can cross higher up.
+set keepout [expr {round($block_keepout * $dbu)}]
 set covered 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -50,7 +52,7 @@ foreach blockage [$block getBlockages] {
     }
 }
 if {!$covered} {
-    miss "no hard placement blockage over the 30 x 30 um keep-out"
+    miss "no hard placement blockage over the $block_keepout x $block_keepout um keep-out"
 }
 set blocked {}
 foreach obstruction [$block getObstructions] {
@@ -59,13 +61,13 @@ foreach obstruction [$block getObstructions] {
         lappend blocked [[$box getTechLayer] getName]
     }
 }
-foreach layer {M1 M2 M3 M4} {
+foreach layer $block_keepout_layers {
     if {$layer ni $blocked} {
         miss "keep-out has no routing obstruction on $layer"
     }
 }
 foreach layer $blocked {
-    if {$layer ni {M1 M2 M3 M4}} {
+    if {$layer ni $block_keepout_layers} {
         miss "keep-out blocks $layer, where signals must be free to cross"
     }
 }
@@ -123,82 +125,8 @@ foreach first $macros {
         }
     }
 }
-if {[llength $macros] != 8} {
-    miss "[llength $macros] macros, expected 8"
-}
 
-# Banks B0 to B4 by the number in their instance names
-set banks [instances_of fakeram7_2048x39]
-set names [lmap inst $banks {$inst getName}]
-set prefix 0
-while {[llength $names] > 1 && [llength [lsort -unique [lmap name $names {string range $name 0 $prefix}]]] == 1} {
-    incr prefix
-}
-set keyed {}
-foreach inst $banks {
-    regexp {\d+} [string range [$inst getName] $prefix end] number
-    lappend keyed [list $number $inst]
-}
-set banks [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-if {[llength $banks] != 5} {
-    miss "[llength $banks] pixel banks, expected 5"
-}
-set previous_right $keepout
-foreach inst $banks index {0 1 2 3 4} orient {R180 MX R180 MX R180} {
-    if {$inst eq ""} {
-        break
-    }
-    set box [$inst getBBox]
-    if {[$inst getOrient] ne $orient} {
-        miss "bank B$index ([$inst getName]) is [$inst getOrient], expected $orient"
-    }
-    if {abs([$box yMin] - [$core yMin]) > 0.1 * $dbu} {
-        miss [format "bank B%d stands %.3f um above the south core edge" $index [um [expr {[$box yMin] - [$core yMin]}]]]
-    }
-    if {[$box xMin] < $previous_right} {
-        miss "bank B$index is not east of the keep-out and of B[expr {$index - 1}]"
-    }
-    set previous_right [$box xMax]
-}
-set row_top [expr {[llength $banks] ? [[[lindex $banks 0] getBBox] yMax] : 0}]
-set row_end $previous_right
-
-# Channels between the pin edges: A from B0 to B1, B from B2 to B3
-set channels {}
-if {[llength $banks] == 5} {
-    foreach {left right} {0 1 2 3} {
-        lappend channels [list [[[lindex $banks $left] getBBox] xMax] [[[lindex $banks $right] getBBox] xMin]]
-    }
-}
-set queues [instances_of fakeram7_256x32]
-if {[llength $queues] != 2} {
-    miss "[llength $queues] queue macros, expected 2"
-}
-foreach inst $queues {
-    set box [$inst getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set over 0
-    foreach channel $channels {
-        lassign $channel left right
-        if {$centre > $left && $centre < $right} {
-            set over 1
-        }
-    }
-    if {!$over} {
-        miss "queue macro [$inst getName] is not centred over a bank-port channel"
-    }
-    if {[$box yMin] < $row_top} {
-        miss "queue macro [$inst getName] is not north of the bank row"
-    }
-}
-foreach inst [instances_of fakeram_256x64] {
-    set box [$inst getBBox]
-    if {[$core xMax] - [$box xMax] > 5 * $dbu || [$box yMin] < $row_top} {
-        miss "cluster table [$inst getName] is not at the east edge north of the bank row"
-    }
-}
-
-# Pins by side
+# Side of the die that holds a pin
 proc side {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set die [$::block getDieArea]
@@ -209,6 +137,10 @@ proc side {bterm} {
     return inside
 }
 
+# Macro arrangement and pin sides of this block
+source $::env(BLOCK_DIR)/floorplan_checks.tcl
+
+# Pin layers
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -219,42 +151,9 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set pin [lindex [$bterm getBPins] 0]
-    set box [$pin getBBox]
     set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getRoutingLevel]
     if {$layer < 2 || $layer > 7} {
         miss "port $name is on routing level $layer, outside M2 to M7"
-    }
-    set where [side $bterm]
-    switch -glob $name {
-        rng_* {
-            if {$where ne "west" || [$box yMin] < $keepout} {
-                miss "range port $name is $where, not on the west edge above the keep-out"
-            }
-        }
-        res_* {
-            if {$where ne "east"} {
-                miss "result port $name is $where, not on the east edge"
-            }
-        }
-        apb_* - pclk - presetn - irq {
-            if {$where ne "north"} {
-                miss "APB port $name is $where, not on the north edge"
-            }
-        }
-        clk - rst_n {
-            set offset [expr {abs(([$box xMin] + [$box xMax]) / 2 - [$die dx] / 2)}]
-            if {$where ne "north" || $offset > 0.1 * [$die dx]} {
-                miss "port $name is not at the north centre"
-            }
-        }
-        test_mode - scan_* {
-            if {$where ne "south" || [$box xMin] < $row_end} {
-                miss "test port $name is $where, not on the south edge east of the bank row"
-            }
-        }
-        default {
-            miss "port $name belongs to no pin group"
-        }
     }
 }
 
@@ -296,10 +195,10 @@ foreach net {VDD VSS} {
 }
 
 # Scan chains
-# Each scan_in[i] must lead through SI and QN from flop to flop to the AND gate
-# that drives scan_out[i], every scan flop must lie on exactly one chain, and
-# no chain may end on a synchronizer's first stage.
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Each scan input i must lead through SI and QN from flop to flop to the AND
+# gate that drives scan output i, every scan flop must lie on exactly one
+# chain, and no chain may end on a synchronizer's first stage.
+set scan_enable [[$block findBTerm $block_scan_enable] getNet]
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -309,15 +208,15 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* $master]} {
         dict set flops [$inst getName] 0
         if {[[$inst findITerm SE] getNet] ne $scan_enable} {
-            miss "scan flop [$inst getName] has SE off scan_en"
+            miss "scan flop [$inst getName] has SE off $block_scan_enable"
         }
     }
 }
 set lengths {}
-for {set chain 0} {$chain < 8} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
+for {set chain 0} {$chain < $block_scan_chains} {incr chain} {
+    set port [$block findBTerm "$block_scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-        miss "scan_in\[$chain\] is missing or unconnected"
+        miss "$block_scan_in\[$chain\] is missing or unconnected"
         continue
     }
     set net [$port getNet]
@@ -347,10 +246,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
     }
     lappend lengths $length
-    if {$last ne "" && [string match *first_stage* [$last getName]]} {
+    if {$last ne "" && [string match $block_synchronizer_first [$last getName]]} {
         miss "chain $chain ends on synchronizer first stage [$last getName]"
     }
-    set tail [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set tail [[$block findBTerm "$block_scan_out\[$chain\]"] getNet]
     set gated 0
     if {$net ne "NULL" && $tail ne "NULL"} {
         foreach iterm [$net getITerms] {
@@ -365,14 +264,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
     }
     if {!$gated} {
-        miss "chain $chain does not end in an AND with scan_en driving scan_out\[$chain\]"
+        miss "chain $chain does not end in an AND with $block_scan_enable driving $block_scan_out\[$chain\]"
     }
 }
 set loose [llength [lmap {name seen} $flops {expr {$seen ? [continue] : $name}}]]
 if {$loose > 0} {
     miss "$loose scan flops lie on no chain"
 }
-if {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+if {[llength $lengths] == $block_scan_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
     miss "chain lengths $lengths are not balanced"
 }
 
