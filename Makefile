@@ -251,7 +251,8 @@ views: $(VIEW_FILES)
 # the database.
 check_abstract: $(VIEWS)/$(DESIGN_NAME).lef $(VIEW_DB)
 	mkdir -p $(BUILD)/logs
-	python3 scripts/check_abstract.py --lef $< --floorplan $(BLOCK_DIR)/floorplan.tcl --def $(BUILD)/6_final.def 2>&1 \
+	python3 scripts/check_abstract.py --lef $< --floorplan $(BLOCK_DIR)/floorplan.tcl --block $(BLOCK_DIR)/block.tcl \
+		--macro $(DESIGN_NAME) --def $(BUILD)/6_final.def 2>&1 \
 		| tee $(BUILD)/logs/check_abstract.log
 
 # Layer RC of the technology set-up against OpenRCX on the routed block

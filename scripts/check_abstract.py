@@ -181,14 +181,15 @@ def evaluate(expression, values):
     return eval(arithmetic)
 
 
-def read_floorplan(path, die_width, die_height):
+def read_floorplan(path, block_path, die_width, die_height):
     with open(path) as file:
         text = file.read()
     joined = re.sub(r"\\\n\s*", " ", text)
+    with open(block_path) as file:
+        block = file.read()
 
-    keepout = float(re.search(r"^set keepout ([\d.]+)\s*$", joined, re.M).group(1))
-    blocked = re.search(r"foreach layer \{([^}]*)\} \{\s*odb::dbObstruction_create", joined)
-    keepout_layers = blocked.group(1).split()
+    keepout = float(re.search(r"^set block_keepout ([\d.]+)\s*$", block, re.M).group(1))
+    keepout_layers = re.search(r"^set block_keepout_layers \{([^}]*)\}", block, re.M).group(1).split()
 
     values = {"die_width": die_width, "die_height": die_height, "keepout": keepout}
     for name, expression in re.findall(r"^\s*set (\w+) \[expr \{([^}]*)\}\]\s*$", joined, re.M):
@@ -281,8 +282,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--block", required=True, help="block.tcl, for the keep-out")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--macro", default="tenerife_seg")
+    parser.add_argument("--macro", required=True)
     args = parser.parse_args()
 
     results = []
@@ -294,7 +296,7 @@ def main():
     try:
         die, def_pins = read_def(args.def_file)
         width, height = die[2] - die[0], die[3] - die[1]
-        keepout, keepout_layers, groups = read_floorplan(args.floorplan, width, height)
+        keepout, keepout_layers, groups = read_floorplan(args.floorplan, args.block, width, height)
         lef = Lef(args.lef)
         macro = lef.macros[args.macro]
     except (OSError, LefError, ValueError, KeyError, AttributeError) as error:

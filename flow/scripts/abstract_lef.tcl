@@ -37,10 +37,10 @@ foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     dict lappend keepout_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set keepout [lindex [dict get $keepout_boxes M1] 0]
-foreach layer {M1 M2 M3 M4} {
+set keepout [lindex [dict get $keepout_boxes [lindex $block_keepout_layers 0]] 0]
+foreach layer $block_keepout_layers {
     if {![dict exists $keepout_boxes $layer] || [dict get $keepout_boxes $layer] ne [list $keepout]} {
-        error "expected one keep-out obstruction on each of M1 to M4, the same on all four, found $keepout_boxes"
+        error "expected one keep-out obstruction on each of $block_keepout_layers, the same on all, found $keepout_boxes"
     }
 }
 if {[lindex $keepout 0] != [$die xMin] || [lindex $keepout 1] != [$die yMin]} {
@@ -48,16 +48,26 @@ if {[lindex $keepout 0] != [$die xMin] || [lindex $keepout 1] != [$die yMin]} {
 }
 
 # Obstructions by layer
-# Up to M4 the block fills the outline except for the keep-out. From V4 to V7
-# the block's signals cover the whole outline, the keep-out included. The
-# cuts V1 to V3 follow the metals, and V4 stays whole because M5 above it is
-# the block's.
+# Up to the keep-out's top metal (M4 here) the block fills the outline except
+# for the keep-out. Above it, up to V7, the block's signals cover the whole
+# outline, the keep-out included. The cuts between the keep-out's metals
+# follow them, and the cut above its top metal stays whole because the metal
+# over that cut is the block's.
+set signal_stack {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7}
+set split [lsearch $signal_stack [lindex $block_keepout_layers end]]
+set open_layers [lrange $signal_stack 0 $split]
+set covered_layers [lrange $signal_stack $split+1 end]
 set obstructions {}
-foreach layer {M1 V1 M2 V2 M3 V3 M4} {
+foreach layer $open_layers {
     dict set obstructions $layer [subtract [list $die_box] $keepout]
 }
-foreach layer {V4 M5 V5 M6 V6 M7 V7} {
+foreach layer $covered_layers {
     dict set obstructions $layer [list $die_box]
+}
+
+proc span {layers kind} {
+    set found [lsearch -all -inline -glob $layers $kind*]
+    return "[lindex $found 0] to [lindex $found end]"
 }
 
 # Supply strap columns on M8 and V8
@@ -178,14 +188,14 @@ dict for {layer boxes} $holes {
 }
 
 # Pins from the stock writer, obstructions of our own
-set stock $views/tenerife_seg_stock.lef
+set stock $views/${block_design}_stock.lef
 write_abstract_lef -bloat_occupied_layers $stock
 set file [open $stock]
 set text [read $file]
 close $file
 file delete $stock
 set start [string first "\n  OBS\n" $text]
-set end [string first "\nEND tenerife_seg\n" $text]
+set end [string first "\nEND $block_design\n" $text]
 if {$start < 0 || $end < $start || [string first "\n  OBS\n" $text [expr {$start + 1}]] >= 0} {
     error "cannot find exactly one OBS section in the stock abstract"
 }
@@ -205,16 +215,16 @@ append obs "  END"
 
 set columns_m8 [llength [dict get $obstructions M8]]
 set header [join [list \
-    "# Tenerife-SEG abstract" \
+    "# $block_design abstract" \
     "# Keep-out for the SoC's monitor: [join [lmap value $keepout {microns $value}]] um." \
     "# What the SoC may use over the block:" \
-    "#   M1 to M4, V1 to V3: the keep-out only" \
-    "#   V4 to V7, M5 to M7: nothing, since the block's signals cover the whole outline, the keep-out too" \
+    "#   [span $open_layers M], [span $open_layers V]: the keep-out only" \
+    "#   [span $covered_layers V], [span $covered_layers M]: nothing, since the block's signals cover the whole outline, the keep-out too" \
     "#   M8, V8: all but $columns_m8 full-height columns under the M9 supply straps" \
     "#   M9: all but the VDD and VSS straps, which are the supply pins" \
     "#   V9, Pad: all" \
     ""] "\n"]
-set file [open $views/tenerife_seg.lef w]
+set file [open $views/$block_design.lef w]
 puts -nonewline $file "$header[string range $text 0 $start-1]$obs[string range $text $end end]"
 close $file
 puts "abstract: [dict size $obstructions] layers obstructed, [llength [concat {*}[dict values $obstructions]]] rectangles"

@@ -57,7 +57,7 @@ proc read_parasitics {corners} {
         return
     }
     foreach corner $corners {
-        set spef $::views/tenerife_seg_$corner.spef
+        set spef $::views/${::block_design}_$corner.spef
         if {[llength $corners] == 1} {
             read_spef $spef
         } else {
@@ -95,18 +95,18 @@ switch $view {
             }
         }
         close $file
-        write_verilog $views/tenerife_seg_physical.v
-        write_verilog -remove_cells $physical $views/tenerife_seg.v
+        write_verilog $views/${block_design}_physical.v
+        write_verilog -remove_cells $physical $views/$block_design.v
     }
 
     spef {
         if {$parasitics eq "estimated"} {
-            estimate_parasitics -placement -spef_file $views/tenerife_seg.spef
+            estimate_parasitics -placement -spef_file $views/$block_design.spef
         } else {
             define_process_corner -ext_model_index 0 X
             extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-            write_spef $views/tenerife_seg_slow.spef
-            file copy -force $views/tenerife_seg_slow.spef $views/tenerife_seg_fast.spef
+            write_spef $views/${block_design}_slow.spef
+            file copy -force $views/${block_design}_slow.spef $views/${block_design}_fast.spef
         }
     }
 
@@ -114,7 +114,7 @@ switch $view {
         set sdc $::env(SDC_FILE)
         read_parasitics {slow fast}
         read_constraints $sdc
-        write_sdc -no_timestamp $views/tenerife_seg_[file rootname [file tail $sdc]].sdc
+        write_sdc -no_timestamp $views/${block_design}_[file rootname [file tail $sdc]].sdc
     }
 
     liberty {
@@ -136,6 +136,6 @@ switch $view {
         rename sdc_set_driving_cell set_driving_cell
         puts "set_driving_cell skipped $skipped_drives times"
 
-        write_timing_model -library_name tenerife_seg_$corner -cell_name tenerife_seg $views/tenerife_seg_$corner.lib
+        write_timing_model -library_name ${block_design}_$corner -cell_name $block_design $views/${block_design}_$corner.lib
     }
 }
