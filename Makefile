@@ -143,9 +143,9 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--reference-dir $(BUILD) --lef-files $(KLAYOUT_LEFS)
 
-# The SRAM macros have no layout in the platform and stay empty in the GDS.
+# Macros without layout in the platform stay empty in the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='$(BLOCK_EMPTY_GDS)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/6_final.def \
 		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
 	! grep -q '^\[ERROR' $(BUILD)/logs/6_gds.log

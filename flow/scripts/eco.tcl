@@ -61,7 +61,7 @@ for {set round 1} {$round <= 6 && [lindex [slacks] 1] < $swap_hold_target} {incr
                 continue
             }
             set master [get_property [get_cells -of_objects $pin] ref_name]
-            if {[dict exists $clock_cells $master] || [string match fakeram* $master]} {
+            if {[dict exists $clock_cells $master] || $master in $block_macros} {
                 break
             }
             lappend outputs [get_full_name $pin]
