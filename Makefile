@@ -266,14 +266,19 @@ layer_rc: $(BUILD)/6_final.odb
 # build. Adopting them means copying the file over flow/tech/layer_rc.csv,
 # which reruns every stage from the floorplan. LAYER_RC_FIT_ALSO names the
 # flow folders of earlier routed blocks, each holding its 6_final.odb and the
-# layer_rc folder that make layer_rc left, to fit over as well.
+# layer_rc folder that make layer_rc left, to fit over as well. RUN names this
+# build's run and LAYER_RC_FIT_ALSO_RUNS the runs of those folders, in order;
+# the fit writes them into its rows, where the correlation record finds them.
 LAYER_RC_FIT_ALSO ?=
+LAYER_RC_FIT_ALSO_RUNS ?=
 layer_rc_fit: $(BUILD)/6_final.odb
+	@if [ -z "$(strip $(RUN))" ]; then echo "layer_rc_fit: name the run of this build, for example make layer_rc_fit RUN=rel6"; exit 1; fi
 	WORK_DIR=$(BUILD)/layer_rc FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< $(OPENROAD) scripts/layer_rc.tcl 2>&1 \
 		| tee $(BUILD)/logs/layer_rc_fit.log
 	python3 scripts/layer_rc.py calibrate --work $(BUILD)/layer_rc --layer-rc $(TECH)/layer_rc.tcl --db $< \
 		$(foreach other,$(LAYER_RC_FIT_ALSO),--also $(other)/layer_rc $(other)/6_final.odb) \
-		--csv flow/tech/layer_rc.csv --out $(BUILD)/layer_rc/layer_rc.csv 2>&1 | tee -a $(BUILD)/logs/layer_rc_fit.log
+		--run $(RUN) $(LAYER_RC_FIT_ALSO_RUNS) --csv flow/tech/layer_rc.csv --out $(BUILD)/layer_rc/layer_rc.csv 2>&1 \
+		| tee -a $(BUILD)/logs/layer_rc_fit.log
 
 # Endpoint slacks at each stage against sign-off
 # Sign-off's own parasitics are used once a sign-off run has written them, and

@@ -19,8 +19,8 @@ STAGES = stage_margins.STAGES
 COLUMNS = stage_margins.COLUMNS
 COLUMN_TITLES = {"setup_slow": "setup at SS", "hold_slow": "hold at SS", "hold_fast": "hold at FF"}
 REPORT_COLUMNS = ["kind", "layer", "nets", "median_share", "median_ratio_r", "median_ratio_c"]
-FIT_SOURCE = re.compile(r"OpenRCX fit on ((?:\S+ \(sha1 [0-9a-f]+\)(?:, )?)+) over (\d+) signal nets")
-FIT_DATABASE = re.compile(r"(\S+) \(sha1 ([0-9a-f]+)\)")
+FIT_SOURCE = re.compile(r"OpenRCX fit on ((?:\S+ \(sha1 [0-9a-f]+\) of [\w.+-]+(?:, )?)+) over (\d+) signal nets")
+FIT_DATABASE = re.compile(r"(\S+) \(sha1 ([0-9a-f]+)\) of ([\w.+-]+)")
 
 
 class RecordError(Exception):
@@ -112,7 +112,7 @@ def count_routed(path):
 
 
 # Values before detailed routing
-def read_values(tcl_path, csv_path, fit_run, runs_path):
+def read_values(tcl_path, csv_path, runs_path):
     """The build's layer RC, with its source from the fit table it must match."""
     try:
         layers, _, _ = layer_rc.read_layer_rc(need_file(tcl_path))
@@ -138,27 +138,28 @@ def read_values(tcl_path, csv_path, fit_run, runs_path):
         match = FIT_SOURCE.fullmatch(row["source"])
         if match:
             fits.add(match.groups())
-        values[layer] = {"resistance": built[0], "capacitance": built[1],
-                         "source": ", ".join(fit_run) if match else row["source"]}
+            runs = [run for _, _, run in FIT_DATABASE.findall(match.group(1))]
+            source = ", ".join(runs)
+        elif row["source"].startswith("OpenRCX fit on "):
+            raise RecordError(f"{csv_path}: the fitted row of {layer} names no run for its database "
+                              f"('{row['source']}'); the fit writes each run, so fit again with "
+                              f"make layer_rc_fit RUN=<run>")
+        else:
+            source = row["source"]
+        values[layer] = {"resistance": built[0], "capacitance": built[1], "source": source}
 
-    # One fit names one run for each routed block that it was made on. The
-    # table's source line gives each database and its hash only, so the run
-    # names come from the caller, in the same order, and each must be a
-    # detailed-route row of the runs table.
+    # Every run that a fit names must be a detailed-route row of the runs table.
     if len(fits) > 1:
-        raise RecordError(f"{csv_path}: M2 to M7 come from {len(fits)} different fits, one list of runs cannot cover them")
+        raise RecordError(f"{csv_path}: M2 to M7 come from {len(fits)} different fits")
     fit = None
     if fits:
         named, nets = fits.pop()
         databases = FIT_DATABASE.findall(named)
-        if len(fit_run) != len(databases):
-            raise RecordError(f"{csv_path} holds an OpenRCX fit on {len(databases)} routed blocks, "
-                              f"and {len(fit_run)} runs were named for it (--fit-run)")
         with open(need_file(runs_path), newline="") as handle:
             stages = {row["run"]: row["stage"] for row in csv.DictReader(handle)}
-        for run in fit_run:
+        for _, _, run in databases:
             if stages.get(run) != "detailed route":
-                raise RecordError(f"{runs_path}: {run} is not a detailed-route run")
+                raise RecordError(f"{runs_path}: {run}, named by the fit in {csv_path}, is not a detailed-route run")
         fit = {"databases": databases, "nets": int(nets)}
     return values, fit
 
@@ -278,9 +279,10 @@ def write_record(args, layer_data, margin_data):
     lines += list_table(["Layer", "Median R ratio", "Median C ratio", "Nets", "R (ohm/um)", "C (fF/um)", "Fitted on"],
                         rows, [8, 12, 12, 8, 12, 12, 24])
     if fit:
-        blocks = [f"{database} (sha1 {digest}) of {run}" for (database, digest), run in zip(fit["databases"], args.fit_run)]
+        blocks = [f"{database} (sha1 {digest}) of {run}" for database, digest, run in fit["databases"]]
+        runs = [run for _, _, run in fit["databases"]]
         lines += paragraph(f"""
-            The values fitted on {", ".join(args.fit_run)} are those of ``flow/tech/layer_rc.csv``, an
+            The values fitted on {", ".join(runs)} are those of ``flow/tech/layer_rc.csv``, an
             OpenRCX fit on {", ".join(blocks)}, over {fit['nets']:,} signal nets.""")
 
     lines += ["Stage margins", "-------------", ""]
@@ -327,8 +329,6 @@ def main():
     parser.add_argument("--build", type=Path, required=True, help="the build's flow folder")
     parser.add_argument("--tech", type=Path, required=True, help="the build's technology set-up")
     parser.add_argument("--layer-rc-csv", type=Path, default=Path("flow/tech/layer_rc.csv"))
-    parser.add_argument("--fit-run", nargs="*", default=[],
-                        help="the runs the fitted layer RC comes from, in the order of its databases")
     parser.add_argument("--runs", type=Path, default=Path("runs/runs.csv"))
     parser.add_argument("--plan", type=Path, default=Path("doc/plan.rst"))
     parser.add_argument("--scripts", type=Path, default=Path("flow/scripts"))
@@ -346,7 +346,7 @@ def main():
         database, signal = read_report(work / "report.csv")
         counted = check_nets(work / "nets.csv", signal)
         routed = count_routed(work / "wires.tsv")
-        values, fit = read_values(args.tech / "layer_rc.tcl", args.layer_rc_csv, args.fit_run, args.runs)
+        values, fit = read_values(args.tech / "layer_rc.tcl", args.layer_rc_csv, args.runs)
 
         try:
             written = stage_margins.read_margins(need_file(args.plan))

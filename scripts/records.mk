@@ -2,10 +2,8 @@
 
 # Correlation and margin record of a release run
 # It reads what make layer_rc and make stage_margins left in the build and
-# never starts a stage, so a missing file stops it. The fitted layer RC names
-# its databases but not their runs, so the runs are kept here, in the order of
-# the databases, and must change together with flow/tech/layer_rc.csv.
-LAYER_RC_FIT_RUN ?= route-rel2
+# never starts a stage, so a missing file stops it. The runs that the layer RC
+# was fitted on are read from flow/tech/layer_rc.csv, where the fit wrote them.
 RECORD_INPUTS = $(addprefix $(BUILD)/layer_rc/,report.csv nets.csv wires.tsv) \
 	$(foreach stage,place cts grt signoff,$(BUILD)/margins/$(stage).tsv) $(TECH)/layer_rc.tcl $(SPEF_SLOW) $(SPEF_FAST)
 
@@ -15,6 +13,6 @@ correlation_record:
 	@for file in $(RECORD_INPUTS); do \
 		[ -f $$file ] || { echo "correlation_record: $$file is missing (make layer_rc and make stage_margins write it)"; exit 1; }; \
 	done
-	python3 scripts/correlation_record.py --run $(RUN) --build $(BUILD) --tech $(TECH) --fit-run $(LAYER_RC_FIT_RUN) \
+	python3 scripts/correlation_record.py --run $(RUN) --build $(BUILD) --tech $(TECH) \
 		--place-setup-margin $(PLACE_SETUP_MARGIN) --signoff-spef $(SPEF_SLOW) $(SPEF_FAST) \
 		--out runs/correlation_$(RUN).rst
