@@ -452,18 +452,18 @@ Cell lists
      - Cells
      - Why
    * - Don't-use
-     - The platform's ``*x1p*``, ``*xp*``, ``SDF*`` and ``ICG*``, and our ``DFFHQx4``,
-       ``DFFL*`` and ``DHL*``
-     - Yosys maps every flop to ``DFFHQx4``, which has no scan twin. Every register is on
-       the rising edge. The design holds no latch, and ``DLL`` stays free for scan
-       lockups
+     - The platform's ``*x1p*``, ``*xp*``, ``SDF*`` and ``ICG*``, the flow's ``DFFHQx4``,
+       and this block's ``DFFL*`` and ``DHL*`` from ``flow/block/dont_use.txt``
+     - Yosys maps every flop to ``DFFHQx4``, which has no scan twin. Every register of
+       this block is on the rising edge. The design holds no latch, and ``DLL`` stays free
+       for scan lockups
    * - Logic
      - Every SS cell of LVT, RVT and SLVT less the don't-use cells (117 of each flavour),
        with ``SDFHx*`` added back
      - The scan flops are barred from the optimizers but placed by name by the scan swap
    * - Clock tree
-     - LVT ``BUFx*``, ``INVx*``, ``CKINVDCx*`` and ``ICGx*``, and ``AO22x2_ASAP7_75t_L``
-       (42 cells)
+     - LVT ``BUFx*``, ``INVx*``, ``CKINVDCx*`` and ``ICGx*``, and this block's
+       ``AO22x2_ASAP7_75t_L`` from ``flow/block/clock_cells.txt`` (42 cells)
      - One flavour on the clock network. The clock gates are placed by name by their
        wrapper, and the AO22 is the test clock mux
    * - Hold
@@ -633,53 +633,49 @@ figures are in the run record Correlation and margins, run rel3.
 What a new block changes
 ------------------------
 
-A new block brings its own ``flow/block/`` and changes nothing else in ``flow/``:
+Of the flow, a new block changes only ``flow/block/``. Besides it, the block brings its
+RTL, its SDC in ``constraints/`` (the constraints name the ports and clocks), and its own
+sign-off configuration and limits in ``signoff/``. The technology set-up, the stage scripts
+and the layout checks in ``scripts/`` read every name and target of the block from
+``flow/block/`` and find the objects themselves by query.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
 
    * - File
      - What it holds
    * - ``block.mk``
-     - Design name, macro masters, ``LANES``, placement density and setup margin
+     - Design name, macro masters and those left empty in the GDS, ``LANES``, placement
+       density and setup margin
    * - ``config.mk``
      - Synthesis settings for ORFS
    * - ``block.tcl``
-     - Design name, macro masters, the scan enable and the constant test ports, the core
-       clock, and the test clock mux with its legs (empty for a block without one)
+     - Design name, macro masters and their clock pin, the scan enable, chains and constant
+       test ports, the name of a synchronizer's first stage, the clocks and the test clock
+       mux with its legs (empty for a block without one), the clocks of each mode, the
+       paths reported after placement, the floorplan targets and the SLVT cap
    * - ``floorplan.tcl``
      - Outline, rows, macro places, keep-out and pins
+   * - ``floorplan_checks.tcl``
+     - The macro arrangement and pin sides that ``make check_floorplan`` checks
    * - ``power_grid.tcl``
      - The strap rule's end distance and span, derived from the block's rail current
        (plan, section "Power grid")
+   * - ``dont_use.txt``
+     - The block's own don't-use patterns, each with its reason, added to the kit's and
+       the flow's
+   * - ``clock_cells.txt``
+     - Cells on the block's clock paths besides the tree's buffers, inverters and gates
+       (here the AO22 of the test clock mux), each with its reason
 
-It also brings its own SDC in ``constraints/`` and its own sign-off configuration and
-limits in ``signoff/``. It keeps the technology set-up, the layer RC until its own routed
-block says otherwise, the stage scripts with their margins, and the own checks. The strap
-pairs themselves are placed by ``flow/scripts/pdn.tcl`` from the block's rows and macros,
-so they need no block setting beyond the rule.
-
-A few block facts remain in shared files and must be changed for a new block:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - File
-     - What names this block
-   * - ``flow/scripts/cts.tcl``, ``global_route.tcl``
-     - The macros' clock pin name ``clk``
-   * - ``flow/scripts/scan_stitch.tcl``
-     - Eight chains
-   * - ``flow/scripts/place.tcl``
-     - Reports on the bank outputs and the tester registers (reports only)
-   * - ``flow/tech/make_tech.py``
-     - The AO22 of the test clock mux in the clock-tree list, and the reasons for our
-       don't-use patterns
-   * - ``scripts/check_cells.tcl``, ``check_floorplan.tcl``, ``clock_report.tcl``
-     - The test clock mux and clock ports, and this block's floorplan and scan targets
-       (these are this block's own checks)
+The block keeps the technology set-up, the layer RC until its own routed block says
+otherwise, and the stage scripts with their margins. The strap pairs are placed by
+``flow/scripts/pdn.tcl`` from the block's rows and macros, so they need no block setting
+beyond the rule. The keep-out is taken to sit at the south-west corner of the die, as the
+floorplan places it. The gate-level checks ``scripts/scan_flush.py`` and
+``scripts/four_state.py`` are benches of this block's ports and resets, like the testbench,
+and are written again for a new block.
 
 Fitting the layer RC again
 --------------------------
@@ -689,15 +685,18 @@ wire between layers (the routing layers, the layer capacity, a different floorpl
 run ``make layer_rc`` on its first routed block. When a median leaves 0.9 to 1.1 on M2 to
 M7, the values are fitted again:
 
-1. ``make layer_rc_fit`` extracts the routed final database with OpenRCX, fits the values
-   and writes ``build/flow/layer_rc/layer_rc.csv``. It prints the old and new values, the
-   medians that the new values give on the same nets, and how each layer's ratios follow
-   the coupling share. ``LAYER_RC_FIT_ALSO`` names the flow folders of earlier routed
-   blocks (each with its ``6_final.odb`` and the ``layer_rc`` folder of ``make layer_rc``)
-   to fit over as well; each layer is then set midway between the highest and lowest of
-   the blocks' medians.
+1. ``make layer_rc_fit RUN=<run>`` extracts the routed final database with OpenRCX, fits
+   the values and writes ``build/flow/layer_rc/layer_rc.csv``. It prints the old and new
+   values, the medians that the new values give on the same nets, and how each layer's
+   ratios follow the coupling share. ``LAYER_RC_FIT_ALSO`` names the flow folders of
+   earlier routed blocks (each with its ``6_final.odb`` and the ``layer_rc`` folder of
+   ``make layer_rc``) to fit over as well, and ``LAYER_RC_FIT_ALSO_RUNS`` their runs in
+   the same order. Each layer is then set midway between the highest and lowest of the
+   blocks' medians.
 2. Copy that file over ``flow/tech/layer_rc.csv`` and commit it. Its first line names the
-   generator, and each fitted row names the database and its hash.
+   generator, and each fitted row names every database with its hash and run (for example
+   ``6_final.odb (sha1 fc888a9d89) of route-rel2``). The correlation record takes the runs
+   from there and fails on a fitted row that names none.
 3. The technology set-up is rebuilt, and since every stage's input stamp holds the
    set-up's files, every stage from the floorplan on runs again. Synthesis does not,
    because it reads only the don't-use list.

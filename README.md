@@ -87,7 +87,7 @@ project's sign-off and is configured in `signoff/tenerife_seg.toml`.
 | `make grt` | clock tree, the shift stage (scan enable tree and shift hold) and global route |
 | `make gds` | detailed route, fill, the timing ECO (flavour swaps, then timed in both modes at SS and FF one corner a session and refused if any view breaks; a routed repair only for a miss), the final database, DEF, netlist and GDS |
 | `make routed_image` | the picture of the routed block (`build/flow/routed.png`) |
-| `make layer_rc_fit` | layer RC values fitted to OpenRCX on the routed block, and on earlier ones named in `LAYER_RC_FIT_ALSO`, written into the build for adoption in `flow/tech/layer_rc.csv`; also prints how each layer's ratios follow the coupling share |
+| `make layer_rc_fit RUN=<run>` | layer RC values fitted to OpenRCX on the routed block, and on earlier ones named in `LAYER_RC_FIT_ALSO` (their runs in `LAYER_RC_FIT_ALSO_RUNS`), each fitted row naming its databases and runs, written into the build for adoption in `flow/tech/layer_rc.csv`; also prints how each layer's ratios follow the coupling share |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for SS and FF, netlists, SDC for each mode |
 | `make signoff` | everything above, then `signoff run --record` and the own checks |
 | `make release` | `make signoff`, then `signoff run --release`, which compares the figures with the record just written; the release bars run even when sign-off or an own check failed, and the target then fails |
@@ -127,7 +127,7 @@ judge, and `make signoff` runs each of them after it.
 
 | Target | Script | Checks |
 |---|---|---|
-| `check_floorplan` | `scripts/check_floorplan.tcl` | outline, starting utilization, keep-out, pin sides, macro orientation, chains, routing layers (also in CI) |
+| `check_floorplan` | `scripts/check_floorplan.tcl`, with `flow/block/floorplan_checks.tcl` | outline, starting utilization, keep-out, pin sides, macro orientation, chains, routing layers (also in CI) |
 | `scan_flush` | `scripts/scan_flush.py` | a pattern shifted through each of the 8 chains of the final netlist |
 | `four_state` | `scripts/four_state.py` | no control output unknown after reset, in Icarus |
 | `check_cells` | `scripts/check_cells.tcl` | SLVT share, every instance from the cell lists, only clock-tree cells on clock nets, every cell that hold repair inserted from the hold list |
