@@ -134,6 +134,75 @@ proc repair_design_all_nets {sdc_file args} {
     }
 }
 
+# Clock domain of a flop
+# The clock pin is traced back through buffers, inverters and clock gates to
+# a clock port. At the test clock mux the functional leg is followed, so a
+# flop's domain is the clock that func gives it.
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[$driver getName] eq $::block_test_clock_mux} {
+            set net [[$driver findITerm $::block_func_clock_leg] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)x} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            utl::error FLW 50 "clock of [$inst getName] passes $master [$driver getName]"
+        }
+    }
+    utl::error FLW 51 "clock of [$inst getName] reaches no clock port"
+}
+
+# Chain report
+# One line a chain with its flops by clock domain, then each link whose two
+# flops lie in different domains. chains is a dict of chain to flops in order.
+proc write_chain_report {path chains} {
+    set file [open $path w]
+    puts $file "# chain flops, by clock domain, and links between clock domains"
+    set crossings {}
+    set total 0
+    dict for {chain members} $chains {
+        set counts {}
+        set previous ""
+        set position 0
+        foreach inst $members {
+            set domain [clock_domain $inst]
+            dict incr counts $domain
+            if {$previous ne "" && $domain ne [lindex $previous 1]} {
+                lappend crossings [list $chain $position [[lindex $previous 0] getName] [lindex $previous 1] \
+                    [$inst getName] $domain]
+            }
+            set previous [list $inst $domain]
+            incr position
+        }
+        puts $file "chain $chain flops [llength $members] [join [lmap {domain count} $counts {list $domain $count}] { }]"
+        incr total [llength $members]
+    }
+    puts $file "links between clock domains [llength $crossings]"
+    foreach crossing $crossings {
+        lassign $crossing chain position from from_domain to to_domain
+        puts $file "chain $chain position $position from $from ($from_domain) to $to ($to_domain)"
+    }
+    close $file
+    puts "scan chains: $total flops, [llength $crossings] links between clock domains"
+    return $crossings
+}
+
 # Hold repair from the hold list
 # repair_timing -hold takes its buffers from every usable cell, so all cells
 # outside the hold list are barred while it runs. The cells it inserted are

@@ -62,3 +62,24 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 report_tns -min -digits 1
+
+# Links between clock domains
+# In shift both domains take the core clock, the APB side through the test
+# clock mux, so each such link is timed across the two trees.
+set file [open $reports/scan_chains_cts.rpt]
+set links [regexp -all -inline -line {^chain \d+ position \d+ from \S+ \(\S+\) to (\S+) \(\S+\)$} [read $file]]
+close $file
+set file [open $reports/shift_cross_links.rpt w]
+puts $file "# shift hold slack (ps) at the SI pin of each link between clock domains"
+foreach {line to} $links {
+    set slacks {}
+    foreach corner {fast slow} {
+        set paths [find_timing_paths -path_delay min -corner $corner -to [get_pins $to/SI]]
+        if {[llength $paths] == 0} {
+            utl::error FLW 52 "no shift hold path to $to/SI"
+        }
+        lappend slacks [format "%s %.1f" $corner [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    }
+    puts $file "$to/SI [join $slacks { }]"
+}
+close $file
