@@ -267,6 +267,7 @@ set inserted_total 0
 set outside 0
 set resized {}
 set removed 0
+set unloaded {}
 set stage_counts {}
 foreach stage {cts shift grt eco} {
     set path $hold_records/hold_cells_$stage.txt
@@ -298,8 +299,26 @@ foreach stage {cts shift grt eco} {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             incr removed
-        } elseif {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
             dict incr resized [[$inst getMaster] getName]
+        }
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                incr loads [llength [$net getBTerms]]
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+        }
+        if {$loads == 0} {
+            lappend unloaded $name
+            puts "  hold cell $name from stage $stage drives nothing"
         }
     }
     close $file
@@ -315,6 +334,10 @@ report [expr {$inserted_total > 0 && $outside == 0}] hold_cells [format \
     "%s inserted by hold repair (%s), %d outside the hold list; in the layout %d as inserted, %d resized, %d removed" \
     [counted $inserted_total cells] [join $stage_counts ", "] $outside \
     [expr {$inserted_total - $resized_count - $removed}] $resized_count $removed]
+
+# A hold cell whose output reaches no pin or port is area and leakage only.
+report [expr {$inserted_total > 0 && [llength $unloaded] == 0}] hold_loads \
+    "[counted [llength $unloaded] {hold cells}] in the layout without a load"
 
 if {$failures > 0} {
     puts "check_cells: $failures failed"

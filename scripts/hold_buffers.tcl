@@ -215,7 +215,7 @@ foreach inst [$block getInsts] {
         incr failures
         dict incr counts unclassified
         if {$failures <= 10} {
-            puts "cannot classify [$inst getName]: [expr {[llength $classes] ? [join $classes {, }] : {no load}}]"
+            puts "cannot classify [$inst getName]: [expr {[llength $classes] ? [join $classes {, }] : {no endpoint within four logic levels}}]"
         }
         continue
     }
