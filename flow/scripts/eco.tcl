@@ -5,9 +5,15 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 set reports $::env(REPORT_DIR)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF_FILE)
+# replace_cell drops the parasitics read for the cell's nets, so the SPEF is
+# read again after every round of swaps. A trial on rel5 without this read
+# -876 ps of setup while no reported path failed.
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(SPEF_FILE)
+    }
 }
+read_parasitics
 
 proc slacks {} {
     set setup [sta::worst_slack_cmd max]
@@ -32,14 +38,7 @@ set swap_hold_target 12
 set setup_margin 0
 set hold_margin 0
 
-# Hold by flavour swaps
-# A cell's slower flavour (SLVT to LVT, LVT to RVT) has the same footprint and
-# pins, so the swap needs no new routing. Cells on the data part of each path
-# under the target are swapped, the launching register too, where the
-# cell's own setup slack is over 50 ps; clock-tree cells and macros never
-# are. Times are in the libraries' unit, ps.
-# This runs in rounds until the target is met or nothing is left to swap,
-# and the routed repair below takes any miss that remains.
+# Clock-tree cells, never swapped
 set clock_cells [dict create]
 set file [open $tech/cells_clock.txt]
 foreach line [split [read $file] "\n"] {
@@ -48,6 +47,100 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
+
+# Setup by flavour swaps
+# Global route reads the long M2 to M4 nets of high fanout with too little
+# resistance, so repair there left slow cells on paths that lose 20 ps or
+# more once extracted (rel5: an INVx1 in RVT at fanout 8 and 224 ps of slew
+# on the worst path). Here the cells on the data part of each path under the
+# target go to their next faster flavour, which has the same footprint and
+# pins, while their own hold slack at both corners is over the guard and the
+# SLVT share stays under its budget. Registers, clock-tree cells and macros
+# are left alone.
+set swap_setup_target 50
+set setup_swap_hold_guard 20
+set slvt_budget [expr {($block_slvt_cap - 0.5) / 100.0}]
+set faster {R L L SL}
+set physical_cells {}
+set file [open $tech/cells_physical.txt]
+foreach line [split [read $file] "\n"] {
+    if {$line ne "" && ![string match "#*" $line]} {
+        dict set physical_cells $line 1
+    }
+}
+close $file
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $physical_cells [$master getName]]} {
+        continue
+    }
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set setup_swapped 0
+for {set round 1} {$round <= 6 && [lindex [slacks] 0] < $swap_setup_target} {incr round} {
+    set outputs {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $swap_setup_target \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[dict exists $clock_cells $master] || $master in $block_macros || [regexp {^(SDF|DFF|ICG)} $master]} {
+                continue
+            }
+            lappend outputs [get_full_name $pin]
+        }
+    }
+    set candidates [dict create]
+    foreach name [lsort -unique $outputs] {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_min] > $setup_swap_hold_guard} {
+            set inst [get_cells -of_objects $pin]
+            dict set candidates [get_full_name $inst] [get_property $inst ref_name]
+        }
+    }
+    set count 0
+    dict for {name master} $candidates {
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+            continue
+        }
+        set target $stem[dict get $faster $flavour]
+        if {![dict exists $allowed $target]} {
+            continue
+        }
+        if {$flavour eq "L"} {
+            if {$slvt_cells + 1 > $slvt_budget * $logic_cells} {
+                continue
+            }
+            incr slvt_cells
+        }
+        replace_cell $name $target
+        incr count
+    }
+    incr setup_swapped $count
+    read_parasitics
+    lassign [slacks] setup_now hold_now
+    puts [format "ECO setup swap round %d: %d cells to a faster flavour, setup %.1f ps, hold %.1f ps, SLVT %.2f%%" \
+              $round $count $setup_now $hold_now [expr {100.0 * $slvt_cells / $logic_cells}]]
+    if {$count == 0} {
+        break
+    }
+}
+
+# Hold by flavour swaps
+# A cell's slower flavour (SLVT to LVT, LVT to RVT) has the same footprint and
+# pins, so the swap needs no new routing. Cells on the data part of each path
+# under the target are swapped, the launching register too, where the
+# cell's own setup slack is over 50 ps; clock-tree cells and macros never
+# are. Times are in the libraries' unit, ps.
+# This runs in rounds until the target is met or nothing is left to swap,
+# and the routed repair below takes any miss that remains.
 set slower {SL L L R}
 set swapped 0
 for {set round 1} {$round <= 6 && [lindex [slacks] 1] < $swap_hold_target} {incr round} {
@@ -88,6 +181,7 @@ for {set round 1} {$round <= 6 && [lindex [slacks] 1] < $swap_hold_target} {incr
         incr count
     }
     incr swapped $count
+    read_parasitics
     lassign [slacks] setup_now hold_now
     puts [format "ECO swap round %d: %d cells to a slower flavour, setup %.1f ps, hold %.1f ps" \
               $round $count $setup_now $hold_now]
@@ -195,6 +289,6 @@ if {$setup_mid < $setup_margin || $hold_mid < $hold_margin} {
         utl::error FLW 10 "nets are left unrouted after the ECO"
     }
 } else {
-    puts "ECO: no routed repair needed ($swapped flavour swaps)"
+    puts "ECO: no routed repair needed ($setup_swapped setup and $swapped hold flavour swaps)"
 }
 write_db $::env(OUTPUT_DB)
