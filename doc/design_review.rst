@@ -153,7 +153,9 @@ Findings on the implementation
 The reports of the first release run (rel1) were read against the requirements. Findings
 P1 to P10 came out of that reading, and each was fixed at its cause in the flow or the
 documents before the release run rel2. P11 to P15 came from reading the records, views
-and worst paths of release 1.1 (rel3), and their fixes went into release run rel5.
+and worst paths of release 1.1 (rel3), and their fixes went into release run rel5. P16 to
+P20 came from the records and databases of release 1.2 (rel5), and their fixes went into
+release run rel6, except for P16, whose fix is not yet in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +284,51 @@ and worst paths of release 1.1 (rel3), and their fixes went into release run rel
      - None needed. The 506 ps spans five stages, the OR2x2 takes 98 ps, and the path had
        68.1 ps at global route, above the 50 ps margin, so repair rightly left it.
      - ``runs/hold_buffers.rst``, section Pixel-bank setup path
+   * - P16
+     - On rel5, 35 of the 200 worst setup endpoints at global route lay 60.1 to 66.6 ps
+       below their sign-off slack, all on the synchronous reset's fan-out into the
+       register file.
+     - High
+     - Not yet fixed. The estimate reads long M6 and M7 nets with few neighbours at 1.15
+       to 1.51 times their extracted capacitance, and adds an M2 stub for each pin (1.4
+       to 2.8 fF on reset nets of 33 to 65 loads). Capacitance scaled by route density
+       brought all 200 within 29.4 ps on rel5's database, but it needs the estimate
+       written and read back as a SPEF at global route, which the flow does not do yet.
+       ``stage_margins`` stays pending.
+     - ``runs/grt_estimate_rel5.rst``; ``make stage_margins`` on release run rel6
+   * - P17
+     - The scan chains mixed clock domains. rel5's chains crossed between ``clk`` and
+       ``pclk`` at 72 links after the scan stage and at 12 after the clock tree, so six
+       SI pins timed for hold at placement were crossings at sign-off.
+     - High
+     - The scan stage takes the core clock's flops first and the APB flops after them,
+       and the clock-tree restitch keeps each run of one domain together. One link
+       crosses, at every stage. The chain reports list it, and the shift stage reports
+       its shift hold.
+     - ``runs/chain_domains.rst``; chain reports, ``scan_flush`` and ``stage_margins``
+       on release run rel6
+   * - P18
+     - Setup fell from +46.0 ps (rel3) to +27.1 ps (rel5). The worst path had +53.5 ps at
+       global route, so repair left an INVx1 and an AO21x1 in RVT at 224 and 171 ps of
+       slew, and the path lost 21.2 ps of wire delay and 4.5 ps of skew by sign-off.
+     - Medium
+     - The ECO swaps cells on paths under 50 ps to a faster flavour on the extracted
+       database (16 cells on rel5, +27.1 to +52.1 ps, hold unchanged). The tree builder
+       takes no skew target, and the 35.2 ps of skew on that path comes from placement,
+       which put launch and capture on opposite sides of the tree's first split.
+     - ``runs/setup_rel5.rst``; setup of release run rel6
+   * - P19
+     - The integration notes counted three hold buffers of rel3 that drove nothing.
+     - Low
+     - None needed in the flow. Each of the three drives an INVx1 whose endpoints lie
+       beyond the counting script's four logic levels, and neither rel3 nor rel5 has a
+       hold buffer without a load. ``check_cells`` gains an item that fails on one.
+     - ``runs/hold_buffers.rst``; ``make check_cells`` (item ``hold_loads``) on release
+       run rel6
+   * - P20
+     - Block facts sat in the shared flow stages and checks, and the layer RC fit's runs
+       were named by hand in ``scripts/records.mk``.
+     - Low
+     - Every block fact is in ``flow/block``, and the fit writes its run into the layer
+       RC table. The moved flow gives rel5's global-route database byte for byte.
+     - ``runs/block_facts.rst``

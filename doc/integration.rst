@@ -364,8 +364,17 @@ The SoC must tie or drive ``test_mode`` and ``scan_en`` to 0 in functional opera
 scan step of the build stitches the chains by location (``build/flow/scan_chains.txt``),
 and the clock-tree stage restitches each chain leaf by leaf of the clock tree, with the
 same flops, so that most links need no hold buffer. The final order, which the test
-patterns must use, is ``build/flow/scan_chains_cts.txt``. In release 1.2 the block holds
-2,141 hold buffers, all ``BUFx2_ASAP7_75t_R`` from the hold list, against 6,602 in
+patterns must use, is ``build/flow/scan_chains_cts.txt``.
+
+The 7,022 flops of ``clk`` come first in the chain order and the 91 flops of ``pclk``
+(the APB bridge and the registers it writes) last, so the chains cross between the two
+clock domains at one link only, near the end of chain 7. The clock-tree stage keeps that
+boundary. In ``shift`` both domains take ``clk``, the APB side through the test clock
+mux, and the crossing link is timed across both trees for hold. The chain reports
+(``build/flow/reports/scan_chains_scan.rpt`` and ``scan_chains_cts.rpt``) list the
+crossing links, and ``shift_cross_links.rpt`` gives their shift hold.
+
+In release 1.2 the block holds 2,141 hold buffers, all ``BUFx2_ASAP7_75t_R`` from the hold list, against 6,602 in
 release 1.1.
 
 Software sequence

@@ -276,11 +276,28 @@ and placement estimates it printed::
     total                    6602
 
 It names the six that it cannot classify. Three, inside
-``registers/tables[2].words[9].word``, drive nothing at all, two reach a func D pin and
-a scan link at once, and one feeds an output port and scan enable. On ``3_3_place.odb``,
+``registers/tables[2].words[9].word``, reach no endpoint within four logic levels (each
+drives an INVx1 of the word, see Hold buffers without a load below), two reach a func D
+pin and a scan link at once, and one feeds an output port and scan enable. On ``3_3_place.odb``,
 which has no hold buffer, it stops with ``FLW-0060``. It was not run with a SPEF or with
 the shift SDC. Its totals differ from the path reading above (1,325 against 921 macro
 buffers) because a buffer on a shared driver counts once, at its least-slack endpoint.
+
+Hold buffers without a load
+---------------------------
+
+The script first printed "no load" for a buffer whose forward search found no endpoint,
+and the integration notes read that as three buffers of rel3 that drive nothing. A direct
+count of the output loads of every ``hold<N>`` instance (pins and ports on the output
+net) finds none without a load in rel3's ``4_1_cts``, ``4_2_shift_hold``, ``5_1_grt``,
+``6_1_eco`` and ``6_final`` databases, nor in rel5's ``6_final``. The three of rel3 drive
+``_47_``, ``_39_`` and ``_44_``, INVx1 gates inside the word, whose endpoints lie more than
+four logic levels on. So no stage of the flow leaves a hold buffer without a load, and
+there was no cause to remove. The script now names such a buffer as one with no endpoint
+within four logic levels, and ``make check_cells`` has an item ``hold_loads`` that fails
+on any hold cell in the final layout whose output reaches no pin or port. It failed on a
+copy of rel5's final database with the load of ``hold7505`` cut, and passes on rel5 with
+none.
 
 What was not checked
 --------------------

@@ -43,3 +43,6 @@ place-rel5,3632490,2,placement,9.9,0.0,-12.7,,,,69092,24.8,"release run rel5 (re
 grt-rel5,3632490,2,global route,51.2,0.0,15.0,0,,,,,"setup +12.6 ps before repair; hold at SS 34.3 ps; hold buffers 1,600 (clock tree) + 244 (shift) + 297 (global route), all from the hold list; layer plan: M7 9,620 um and 182 nets over 20 um in the guides; same database as grt-r15d"
 route-rel5,3632490,2,detailed route,,,,0,0,,,,"0 router violations after five passes (10,667, 1,119, 700, 4, 0), 323,800 um of wire (9,296.6 um on M7), 101 min 15 s on eight threads; ECO: flavour swaps only, accepted in all four views"
 signoff-rel5,3632490,2,sign-off,27.1,,3.4,,0,8838,65732,26.16,"SIGNOFF PASS with --record, 28 checks; hold +3.4 ps at FF in func and shift (scan_in[0] to the head of chain 0); own checks pass except stage_margins (35 of the 200 worst at global route over 60 ps from sign-off, all pessimistic; 6 SI pins become crossings); layer_rc passes 12 of 12 (M7 C 0.954 over 55 nets); release 1.2; see release_rel5.rst"
+grt-s8a,a447d54 with the chain order by clock domain,2,global route,50.3,0.0,14.6,0,,,,,"rel5's netlist, five threads; chains cross clock domains at 1 link at the scan and clock-tree stages (rel5: 72 and 12); crossing link's shift hold at FF 12.9 ps on placement parasitics; hold buffers 1,646 + 224 + 310; setup +8.3 ps before repair; not routed; see chain_domains.rst"
+grt-p20,b78ea69,2,global route,51.2,0.0,15.0,0,,,,,"block facts moved to flow/block; rel5's netlist, eight threads; 5_1_grt.odb byte for byte rel5's; see block_facts.rst"
+eco-swap-rel5,0321ebb,2,ECO,52.1,,5.7,,,,,26.17,"eco.tcl on rel5's filled database and extraction: 16 cells to a faster flavour, setup +27.1 to +52.1 ps, hold unchanged; not routed again or signed off; see setup_rel5.rst"
