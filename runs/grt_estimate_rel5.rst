@@ -119,10 +119,14 @@ Why it is not in the flow yet
 OpenROAD's estimate has one capacitance per layer and no per-net or density term, so the
 scaled estimate needs the round trip through a SPEF at the global-route stage, for the
 repair and for ``make stage_margins`` alike. The written SPEF leaves out half of each pin
-stub, which must then come from the estimator's debug output, and the factors are fitted
-and tested on rel5 alone. We did not find whether ``repair_timing`` keeps parasitics
-read from a SPEF for the nets that it leaves unchanged. None of this was ready to go into
-release run rel6, so ``stage_margins`` stays in ``signoff/pending`` with this cause.
+stub, which must then come from the estimator's debug output (2.7 million lines on this
+block), and the factors are fitted and tested on rel5 alone. One question is settled: on
+the global-route database of trial s8a, with every capacitance of the written estimate
+halved and read back, ``repair_timing -setup_margin 130`` resized six cells, and
+``reset_n``, which it left alone, kept the capacitance read from the SPEF (6.746 fF
+against 13.577 fF estimated). So repair works on parasitics read at this stage. None of
+this was ready to go into release run rel6, so ``stage_margins`` stays in
+``signoff/pending`` with this cause.
 
 What was not run
 ----------------
