@@ -737,3 +737,13 @@ On rel1 it passed. The largest setup losses to sign-off were 233.6 ps from place
 global route lay within 49.6 ps of their sign-off slack. The margins were then set from
 those losses. A next block should run the check on its first sign-off run and raise a
 margin that an endpoint near the limit outgrows.
+
+The global-route estimate is not equally good on every kind of net. On rel5 it read the
+synchronous reset's fan-out into the register file up to 66.6 ps slower than sign-off,
+beyond the 60 ps window, while the cluster's paths through nets of fanout 30 and more
+read up to 26 ps faster. The specification, section Stage margins, gives the cause: one
+capacitance per layer, which suits nets with neighbours and reads long nets alone on M6
+and M7 high, and a pin stub for every load. A next block whose worst paths at global
+route run through a long, high-fanout net of that kind should expect the same, and
+``make stage_margins`` shows it on the first sign-off run. The 60 ps window and the
+written margins stay as they are until the estimate is corrected.
