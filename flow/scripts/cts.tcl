@@ -10,14 +10,7 @@ file mkdir $reports
 # The tree builder takes its buffers from -buf_list, but repair_clock_nets
 # picks its own, so every other usable cell is barred until the clock nets
 # are done. Clock nets then hold only cells from the clock-tree list.
-set clock_cells {}
-set file [open $tech/cells_clock.txt]
-foreach line [split [read $file] "\n"] {
-    if {$line ne "" && ![string match "#*" $line]} {
-        dict set clock_cells $line 1
-    }
-}
-close $file
+set clock_cells [cell_list cells_clock]
 set barred_for_tree {}
 foreach cell [get_lib_cells */*] {
     set name [get_name $cell]

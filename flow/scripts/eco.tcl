@@ -39,14 +39,47 @@ set setup_margin 0
 set hold_margin 0
 
 # Clock-tree cells, never swapped
-set clock_cells [dict create]
-set file [open $tech/cells_clock.txt]
-foreach line [split [read $file] "\n"] {
-    if {$line ne "" && ![string match "#*" $line]} {
-        dict set clock_cells $line 1
+set clock_cells [cell_list cells_clock]
+
+# Swap candidates
+# The cells on each path that find_timing_paths gives for args whose output
+# pin has more than guard ps of the other check's slack (slack_min or
+# slack_max). Clock-list cells and macros are never taken. For setup the
+# registers are left out and the walk passes a clock-list cell, since
+# repair uses the same buffers on data nets. For hold the walk ends there and
+# the launching register is taken. The pins are gathered before any slack
+# query, because a query updates the timing and leaves the paths found before
+# it invalid.
+proc swap_candidates {check guard_property guard args} {
+    set outputs {}
+    foreach path_end [find_timing_paths {*}$args -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[dict exists $::clock_cells $master] || $master in $::block_macros} {
+                if {$check eq "hold"} {
+                    break
+                }
+                continue
+            }
+            if {$check eq "setup" && [regexp {^(SDF|DFF|ICG)} $master]} {
+                continue
+            }
+            lappend outputs [get_full_name $pin]
+        }
     }
+    set candidates [dict create]
+    foreach name [lsort -unique $outputs] {
+        set pin [get_pins $name]
+        if {[get_property $pin $guard_property] > $guard} {
+            set inst [get_cells -of_objects $pin]
+            dict set candidates [get_full_name $inst] [get_property $inst ref_name]
+        }
+    }
+    return $candidates
 }
-close $file
 
 # Setup by flavour swaps
 # Global route reads the long M2 to M4 nets of high fanout with too little
@@ -61,14 +94,7 @@ set swap_setup_target 50
 set setup_swap_hold_guard 20
 set slvt_budget [expr {($block_slvt_cap - 0.5) / 100.0}]
 set faster {R L L SL}
-set physical_cells {}
-set file [open $tech/cells_physical.txt]
-foreach line [split [read $file] "\n"] {
-    if {$line ne "" && ![string match "#*" $line]} {
-        dict set physical_cells $line 1
-    }
-}
-close $file
+set physical_cells [cell_list cells_physical]
 set logic_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
@@ -83,28 +109,8 @@ foreach inst [$block getInsts] {
 }
 set setup_swapped 0
 for {set round 1} {$round <= 6 && [lindex [slacks] 0] < $swap_setup_target} {incr round} {
-    set outputs {}
-    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $swap_setup_target \
-                          -group_path_count 1000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set master [get_property [get_cells -of_objects $pin] ref_name]
-            if {[dict exists $clock_cells $master] || $master in $block_macros || [regexp {^(SDF|DFF|ICG)} $master]} {
-                continue
-            }
-            lappend outputs [get_full_name $pin]
-        }
-    }
-    set candidates [dict create]
-    foreach name [lsort -unique $outputs] {
-        set pin [get_pins $name]
-        if {[get_property $pin slack_min] > $setup_swap_hold_guard} {
-            set inst [get_cells -of_objects $pin]
-            dict set candidates [get_full_name $inst] [get_property $inst ref_name]
-        }
-    }
+    set candidates [swap_candidates setup slack_min $setup_swap_hold_guard -path_delay max -corner slow \
+                        -slack_max $swap_setup_target]
     set count 0
     dict for {name master} $candidates {
         if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
@@ -144,30 +150,7 @@ for {set round 1} {$round <= 6 && [lindex [slacks] 0] < $swap_setup_target} {inc
 set slower {SL L L R}
 set swapped 0
 for {set round 1} {$round <= 6 && [lindex [slacks] 1] < $swap_hold_target} {incr round} {
-    # The paths' output pins are gathered first: a slack query updates the
-    # timing and leaves the paths found before it invalid.
-    set outputs {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max $swap_hold_target \
-                          -group_path_count 1000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set master [get_property [get_cells -of_objects $pin] ref_name]
-            if {[dict exists $clock_cells $master] || $master in $block_macros} {
-                break
-            }
-            lappend outputs [get_full_name $pin]
-        }
-    }
-    set candidates [dict create]
-    foreach name [lsort -unique $outputs] {
-        set pin [get_pins $name]
-        if {[get_property $pin slack_max] > 50} {
-            set inst [get_cells -of_objects $pin]
-            dict set candidates [get_full_name $inst] [get_property $inst ref_name]
-        }
-    }
+    set candidates [swap_candidates hold slack_max 50 -path_delay min -slack_max $swap_hold_target]
     set count 0
     dict for {name master} $candidates {
         if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {

@@ -50,15 +50,21 @@ set block [ord::get_db_block]
 # Cell lists
 # Every library cell outside the technology set-up's lists is barred, so the
 # resizer and the tree builder can only reach listed cells.
-set allowed {}
-foreach list {cells_logic cells_clock cells_hold cells_physical} {
-    set file [open $tech/$list.txt]
+proc cell_list {name} {
+    set cells {}
+    set file [open $::tech/$name.txt]
     foreach line [split [read $file] "\n"] {
         if {$line ne "" && ![string match "#*" $line]} {
-            dict set allowed $line 1
+            dict set cells $line 1
         }
     }
     close $file
+    return $cells
+}
+
+set allowed {}
+foreach list {cells_logic cells_clock cells_hold cells_physical} {
+    set allowed [dict merge $allowed [cell_list $list]]
 }
 set barred {}
 set file [open $tech/cells_dont_use.txt]
@@ -208,14 +214,7 @@ proc write_chain_report {path chains} {
 # outside the hold list are barred while it runs. The cells it inserted are
 # written to the stage's report, where check_cells finds them.
 proc repair_hold {stage args} {
-    set hold_cells {}
-    set file [open $::tech/cells_hold.txt]
-    foreach line [split [read $file] "\n"] {
-        if {$line ne "" && ![string match "#*" $line]} {
-            dict set hold_cells $line 1
-        }
-    }
-    close $file
+    set hold_cells [cell_list cells_hold]
     set barred_for_hold {}
     foreach cell $::usable_cells {
         if {![dict exists $hold_cells [get_name $cell]]} {
