@@ -73,3 +73,28 @@ release record gives it at sign-off.
 s8a was not routed, and its stage margins were not judged, since that needs a sign-off
 run. ``scan_flush`` reads the final chain file, so the release run checks the new order
 on the final netlist.
+
+Release run rel6
+----------------
+
+rel6 built the chains of s8a, and ``scan_flush`` passed on its final netlist. At sign-off
+the crossing link has +33.4 ps of shift hold at FF and +81.5 ps at SS, against 15.0 to
+35.1 ps at FF on the 12 links of rel5, and func times it as a crossing (+1,084.6 ps
+against its 1,250 ps maximum delay).
+
+``stage_margins`` still found one SI pin timed for hold at placement and not at sign-off,
+``apb_bridge/apb_prdata[8]``. The boundary stayed at position 798 of chain 7, but the flop
+behind it changed: the scan stage put ``apb_bridge/request_data[8]`` there, and the
+restitch, which tours the APB run's leaves from the end of the core run, put
+``apb_prdata[8]`` there. At placement that pin was fed from another APB flop:
+
+.. code-block:: text
+
+    scan_chains_scan.rpt  chain 7 position 798 from ingest/.../negative_rise_registered\[1\]$_DFF_P_ (clk) to apb_bridge/request_data\[8\]$_DFFE_PP_ (pclk)
+    scan_chains_cts.rpt   chain 7 position 798 from cluster/loop/beam_c6\[4\]$_DFF_P_ (clk) to apb_bridge/request_data\[8\]$_DFFE_PP_ (pclk)   (after the fix)
+
+The restitch now starts each run after the first with the flop that starts it in the scan
+stage's order, and tours the rest of its leaf and then the other leaves from there. On
+s8a's placed database the clock-tree stage then keeps ``request_data[8]`` behind the
+boundary, with the same 1,646 hold buffers. That fix came after rel6 and has not been
+through a release run.
