@@ -303,8 +303,10 @@ release run rel6, except for P16, whose fix is not yet in the flow.
      - High
      - The scan stage takes the core clock's flops first and the APB flops after them,
        and the clock-tree restitch keeps each run of one domain together. One link
-       crosses, at every stage. The chain reports list it, and the shift stage reports
-       its shift hold.
+       crosses, at every stage (rel6: +33.4 ps of shift hold at FF). The chain reports
+       list it, and the shift stage reports its shift hold. On rel6 the restitch still put
+       another flop behind the boundary, so one SI pin was timed for hold at placement
+       only. The restitch now keeps that flop, which no release run has yet.
      - ``runs/chain_domains.rst``; chain reports, ``scan_flush`` and ``stage_margins``
        on release run rel6
    * - P18
@@ -313,10 +315,14 @@ release run rel6, except for P16, whose fix is not yet in the flow.
        slew, and the path lost 21.2 ps of wire delay and 4.5 ps of skew by sign-off.
      - Medium
      - The ECO swaps cells on paths under 50 ps to a faster flavour on the extracted
-       database (16 cells on rel5, +27.1 to +52.1 ps, hold unchanged). The tree builder
-       takes no skew target, and the 35.2 ps of skew on that path comes from placement,
-       which put launch and capture on opposite sides of the tree's first split.
-     - ``runs/setup_rel5.rst``; setup of release run rel6
+       database (16 cells on rel5, +27.1 to +52.1 ps, hold unchanged; 155 cells on rel6,
+       +27.1 to +53.9 ps at sign-off). The tree builder takes no skew target, and the
+       35.2 ps of skew on that path comes from placement, which put launch and capture on
+       opposite sides of the tree's first split. The swaps move 99 of the 200 worst
+       endpoints at global route more than 60 ps from sign-off, so the recovery belongs in
+       the global-route repair instead, which is not yet done.
+     - ``runs/setup_rel5.rst``; ``runs/release_rel6.rst`` and
+       ``runs/worst_paths_rel6.rst``
    * - P19
      - The integration notes counted three hold buffers of rel3 that drove nothing.
      - Low
@@ -324,7 +330,7 @@ release run rel6, except for P16, whose fix is not yet in the flow.
        beyond the counting script's four logic levels, and neither rel3 nor rel5 has a
        hold buffer without a load. ``check_cells`` gains an item that fails on one.
      - ``runs/hold_buffers.rst``; ``make check_cells`` (item ``hold_loads``) on release
-       run rel6
+       run rel6, which found none of 2,180
    * - P20
      - Block facts sat in the shared flow stages and checks, and the layer RC fit's runs
        were named by hand in ``scripts/records.mk``.

@@ -87,10 +87,10 @@ In rel1 at SS, the 7,024 registers on ``clk`` see the clock 249.0 to 314.4 ps af
 ``clk`` pin (mean 283.4 ps), the eight macros 282.2 to 323.1 ps, and the 93 registers on
 ``pclk`` 95.0 to 97.0 ps after the ``pclk`` pin.
 
-In release 1.2 (run rel5) the mean ``clk`` arrival at SS is 281.6 ps, and the smallest
-hold slack of the block, +3.4 ps at FF in both modes, is on one port path: ``scan_in[0]``
-through its port buffer and one hold buffer to the SI of the head of chain 0, timed with
-the constraints' minimum input delay of 0 ps on ``scan_in``. Inside the block every hold
+In release 1.3 (run rel6) the mean ``clk`` arrival at SS is 282.0 ps, and the smallest
+hold slack of the block, +12.0 ps at FF in func, is on one port path: ``scan_in[0]``
+through its port buffer and two hold buffers to the SI of the head of chain 0, timed with
+the constraints' minimum input delay of 0 ps on ``scan_in`` (release 1.2: +3.4 ps). Inside the block every hold
 path has more. If the SoC's scan controller can change ``scan_in`` earlier than that,
 measured from the ``clk`` edge at the block's pin, the SoC must add the hold delay on its
 side of the port.
@@ -374,8 +374,8 @@ mux, and the crossing link is timed across both trees for hold. The chain report
 (``build/flow/reports/scan_chains_scan.rpt`` and ``scan_chains_cts.rpt``) list the
 crossing links, and ``shift_cross_links.rpt`` gives their shift hold.
 
-In release 1.2 the block holds 2,141 hold buffers, all ``BUFx2_ASAP7_75t_R`` from the hold list, against 6,602 in
-release 1.1.
+In release 1.3 the block holds 2,180 hold buffers, all from the hold list, against 2,141
+in release 1.2 and 6,602 in release 1.1.
 
 Software sequence
 =================
@@ -577,9 +577,9 @@ so no single M7 capacitance puts both inside it.
 The fourth attempt changed the routing, not the value. With the layer plan at global route
 (section Tracks and layers), release 1.2 (rel5) routed 9,296.6 um on M7, and M7 is the
 main layer of 55 nets over 20 um. With the fit of route-rel2, unchanged since release 1.1,
-every item passed there, M7 at 0.954 (C) and 0.992 (R). The fit was made on a block
-without the plan and holds on one with it, so the flow keeps it. A fit on rel5 itself has
-not been made.
+every item passed there, M7 at 0.954 (C) and 0.992 (R), and again on release 1.3 (rel6),
+M7 at 0.941 over 56 nets. The fit was made on a block without the plan and holds on one
+with it, so the flow keeps it. A fit on rel5 or rel6 itself has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -747,3 +747,12 @@ and M7 high, and a pin stub for every load. A next block whose worst paths at gl
 route run through a long, high-fanout net of that kind should expect the same, and
 ``make stage_margins`` shows it on the first sign-off run. The 60 ps window and the
 written margins stay as they are until the estimate is corrected.
+
+Setup against release 1.1 also depends on this. Release 1.1 (rel3) signed off at +46.0 ps
+and release 1.2 (rel5) at +27.1 ps, both after repair to 50 ps at global route, because a
+path at 53.5 ps on rel5 lost 26.4 ps to sign-off, most of it wire delay on high-fanout
+nets that the estimate reads too fast. Release 1.3 (rel6) recovers the setup after
+routing: the ECO swaps 155 cells to a faster flavour and signs off at +53.9 ps. Those
+swaps also make the routed block faster than the one global route timed, which is why 99
+more of the 200 worst endpoints fall outside the 60 ps window. A next block that needs
+the window should recover setup at global route rather than in the ECO.
