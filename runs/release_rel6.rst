@@ -50,7 +50,10 @@ Sign-off
 --------
 
 ``signoff run --record`` gave ``SIGNOFF PASS``: 28 checks passed, and frozen, antenna,
-rebuilt, levels, faults and record were not applicable.
+rebuilt, levels, faults and record were not applicable. After the own checks,
+``signoff run --release`` gave ``SIGNOFF PASS`` with 29 checks, the record among them
+(18 of 18 items). ``make release`` then ended with an error, because ``stage_margins``
+had failed (Own checks).
 
 .. list-table::
    :header-rows: 1
@@ -156,4 +159,15 @@ setup in the global-route repair would keep the two netlists alike.
 Outcome
 -------
 
-RELEASE_OUTCOME
+Release 1.3 is signed off: SIGNOFF PASS with ``--record`` and with ``--release`` from one
+clean clone of 0321ebb. Against release 1.2 it recovers setup (+53.9 ps against +27.1,
+above release 1.1's +46.0) and hold at FF (+12.0 ps against +3.4), keeps the layer RC and
+every other own check, and crosses clock domains at one scan link instead of 12. It
+misses no bar that release 1.2 met. ``stage_margins`` fails on both releases: on rel6 38 of
+the 200 worst endpoints lie outside the window before the ECO and 137 after it, and one SI
+pin is timed for hold at placement only. So requirements 1 and 2 are met on release 1.3
+and requirement 3 is not. The SoC should take release 1.3.
+
+The correlation record of this run, ``runs/correlation_rel6.rst``, holds the layer RC and
+stage-margin tables, made by ``make correlation_record RUN=rel6`` in the run's clone after
+its verdict.

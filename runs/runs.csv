@@ -49,4 +49,4 @@ eco-swap-rel5,0321ebb,2,ECO,52.1,,5.7,,,,,26.17,"eco.tcl on rel5's filled databa
 place-rel6,0321ebb,2,placement,9.9,0.0,-12.7,,,,69092,24.8,"release run rel6 (release 1.3) from a clean clone of 0321ebb; chains ordered by clock domain; ideal clocks"
 grt-rel6,0321ebb,2,global route,50.3,0.0,14.6,0,,,,,"same database as grt-s8a: setup +8.3 ps before repair; hold buffers 1,646 (clock tree) + 224 (shift) + 310 (global route); 1 link between clock domains; M7 9,750 um and 189 nets over 20 um in the guides"
 route-rel6,0321ebb,2,detailed route,,,,0,0,,,,"0 router violations after five passes (11,030, 1,174, 648, 3, 0), 324,016 um of wire (9,424.2 um on M7), 116 min 22 s on eight threads; ECO: 155 setup and 5 hold flavour swaps, accepted in all four views"
-signoff-rel6,0321ebb,2,sign-off,53.9,,12.0,,0,8841,65771,26.16,"SIGNOFF PASS with --record, 28 checks; setup +27.1 ps before the ECO; hold +12.0 ps at FF in func (scan_in[0] to the head of chain 0) and +12.1 ps in shift; own checks pass except stage_margins (137 of the 200 worst at global route over 60 ps from sign-off, 38 before the ECO; 1 SI pin timed for hold at placement only); layer_rc passes 12 of 12 (M7 C 0.941 over 56 nets); release 1.3; see release_rel6.rst"
+signoff-rel6,0321ebb,2,sign-off,53.9,,12.0,,0,8841,65771,26.16,"SIGNOFF PASS with --record (28 checks) and --release (29, record 18 of 18); setup +27.1 ps before the ECO; hold +12.0 ps at FF in func (scan_in[0] to the head of chain 0) and +12.1 ps in shift; own checks pass except stage_margins (137 of the 200 worst at global route over 60 ps from sign-off, 38 before the ECO; 1 SI pin timed for hold at placement only); layer_rc passes 12 of 12 (M7 C 0.941 over 56 nets); release 1.3; see release_rel6.rst"

@@ -20,7 +20,8 @@ that nothing touched until its verdict (run `rel6`): synthesis to GDS, the hand-
 `signoff run --record`, the own checks and `signoff run --release`. The sign-off command
 passed all 28 checks that apply, setup and hold in both modes at SS, TT and FF on
 extracted parasitics, static IR drop, slew, drc, lvs and routing among them.
-RELEASE_VERDICT Of the own checks, `stage_margins` fails on two items and stands in
+`signoff run --release` then gave SIGNOFF PASS as well, 29 checks, the record of figures
+among them (18 of 18). Of the own checks, `stage_margins` fails on two items and stands in
 `signoff/pending` (open items), so `make release` ended with an error after every check had
 run; the rest pass, `layer_rc` on all 12 items. `runs/release_rel6.rst` records the run,
 `runs/correlation_rel6.rst` the layer RC and stage-margin correlation,
