@@ -14,8 +14,8 @@ in these stage inputs:
   SPEF again after every round of swaps (``setup_rel5.rst``).
 - ``check_cells`` fails on a hold cell without a load (``hold_buffers.rst``).
 
-rel6 built the database of trial s8a up to global route, with the same hold-buffer counts
-and the same slack at every stage.
+Up to global route rel6 matched trial s8a (five threads) in its hold-buffer counts and its
+slack at every stage.
 
 Stages
 ------
