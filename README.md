@@ -65,7 +65,7 @@ in its commit.
 | Stage margins | written, checked against sign-off | **FAIL, pending**: no endpoint that a stage passed with its written margin fails at sign-off, but 137 of the 200 worst at global route lie up to 163.8 ps below their sign-off slack (38 before the ECO, largest 69.6 ps, all in the register file), and 1 SI pin timed for hold at placement is a crossing at sign-off; rel5 had 35 and 6 | rel6, `make stage_margins`, `runs/correlation_rel6.rst` |
 | Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | rel6 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proven unobservable (`make mutant_proof`) | rel6 sign-off, `runs/mutant_proof.rst` |
-| CI time | about 20 minutes | 13:16 (flow) and 6:43 (bench), side by side on seven cores, for `bash .ci/run` on a clean clone of 0321ebb with an empty HOME while a release run held the other eight | landing checks |
+| CI time | about 20 minutes | 11:53 (flow) and 5:16 (bench), side by side, for `bash .ci/run` on a clean clone of 3fd73ef with an empty HOME on the whole machine; 13:16 and 6:43 for 0321ebb on seven cores beside a release run | landing checks |
 
 The runs named here are in `runs/runs.csv` with the commit each was made from. SRAM
 figures rest on the macros' typical-only Liberty views, so they are estimates.
