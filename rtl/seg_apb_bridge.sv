@@ -42,6 +42,8 @@ module seg_apb_bridge (
     logic done_last;
     logic done_event;
     logic blocked;
+    logic [1:0] core_reset_age_n;
+    logic done_blocked;
     logic [1:0] reset_age;
 
     // Access
@@ -80,7 +82,17 @@ module seg_apb_bridge (
 
     assign blocked = ~reset_n | ~core_reset_seen_n;
     assign acknowledge_event = ~blocked & (acknowledge_synced ^ acknowledge_last);
-    assign done_event = ~blocked & (done_synced ^ done_last);
+
+    // The frame-done detector is blocked from the third cycle in which the core reset is seen to the second after
+    // it is no longer seen. A frame that ended before rst_n asserted has flipped the toggle by then, even when the
+    // toggle and the reset cross on the same edge. The core clears the toggle 24 clk cycles into its reset, at least
+    // three pclk cycles when the pclk period is at most eight clk periods, so the clear arrives while blocked.
+    always_ff @(posedge clk) begin
+        core_reset_age_n <= {core_reset_age_n[0], core_reset_seen_n};
+    end
+
+    assign done_blocked = ~reset_n | ~core_reset_age_n[1];
+    assign done_event = ~done_blocked & (done_synced ^ done_last);
 
     always_ff @(posedge clk) begin
         if (reset_n) begin

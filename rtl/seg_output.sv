@@ -18,7 +18,8 @@ module seg_output (
     input  logic             res_ready,
     output logic [63:0]      res_data,
     output logic             res_last,
-    output logic             output_done
+    output logic             output_done,
+    output logic             frame_end
 );
 
     localparam logic [10:0] LAST_ADDRESS = 11'd1638;
@@ -205,5 +206,9 @@ module seg_output (
 
     // The port drops with the asynchronously asserted reset, so no beat leaves on the reset edge
     assign res_valid = result_valid & reset_n;
+
+    // The frame ends on the edge that takes its last beat. This flips the frame-done toggle on that edge, so a core
+    // reset that asserts after it can't cancel the frame's event.
+    assign frame_end = res_valid & res_ready & res_last;
 
 endmodule

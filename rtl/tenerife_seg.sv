@@ -71,6 +71,7 @@ module tenerife_seg #(
     logic cluster_done;
     logic output_start;
     logic output_done;
+    logic frame_end;
 
     // Cluster engine
     logic [LANES-1:0] ingest_we;
@@ -155,7 +156,7 @@ module tenerife_seg #(
         .status_exhausted   (status_exhausted),
         .status_truncated   (status_truncated),
         .drop_count         (drop_count),
-        .frame_done         (output_done),
+        .frame_done         (frame_end),
         .run_next           (run_next),
         .slope              (slope),
         .band_low           (band_low),
@@ -256,7 +257,8 @@ module tenerife_seg #(
         .res_ready     (res_ready),
         .res_data      (res_data),
         .res_last      (res_last),
-        .output_done   (output_done)
+        .output_done   (output_done),
+        .frame_end     (frame_end)
     );
 
     // Chains are stitched after synthesis, and the scan script gates their tails with scan_en
