@@ -53,19 +53,40 @@ repair_timing -setup -setup_margin $setup_margin
 # There, the losses were largest: 14 to 22 ps at every data, address and
 # control pin of one pixel-bank macro, whose clock arrived later once
 # extracted; 24 of the 35 endpoints left under 5 ps were macro pins. Those
-# pins get 10 ps more hold margin, as hold uncertainty on the macros' clock
-# pins for this repair only.
+# pins are repaired to 10 ps more hold margin, 25 ps, for this repair only.
+# An uncertainty set on a pin replaces the clock's for the checks captured
+# there rather than adding to it, so the macros' clock pins get the SDC's hold
+# uncertainty plus 10 ps, and the SDC's setup uncertainty, which the repair's
+# setup guard would otherwise miss.
+set sdc_text [read [set file [open $::env(SDC_FILE)]]]
+close $file
+foreach side {setup hold} {
+    if {![regexp -line "^set_clock_uncertainty -$side (\\d+) \\\[all_clocks\\\]\$" $sdc_text -> sdc_uncertainty($side)]} {
+        utl::error FLW 12 "no $side uncertainty for all clocks in $::env(SDC_FILE)"
+    }
+}
+set macro_hold_margin 10
 set macro_clock_pins {}
+set macro_input_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macro_clock_pins [get_pins [$inst getName]/$block_macro_clock_pin]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"
+                && [$mterm getName] ne $block_macro_clock_pin && [$iterm getNet] ne "NULL"} {
+                lappend macro_input_pins [get_pins [$inst getName]/[$mterm getName]]
+            }
+        }
     }
 }
-if {[llength $macro_clock_pins] == 0} {
-    utl::error FLW 11 "no macro clock pins found"
+if {[llength $macro_clock_pins] == 0 || [llength $macro_input_pins] == 0} {
+    utl::error FLW 11 "no macro clock or input pins found"
 }
-set_clock_uncertainty -hold 10 $macro_clock_pins
+set_clock_uncertainty -setup $sdc_uncertainty(setup) $macro_clock_pins
+set_clock_uncertainty -hold [expr {$sdc_uncertainty(hold) + $macro_hold_margin}] $macro_clock_pins
 repair_hold grt -setup_margin $setup_margin -hold_margin $hold_margin
+unset_clock_uncertainty -setup $macro_clock_pins
 unset_clock_uncertainty -hold $macro_clock_pins
 global_route -start_incremental
 detailed_placement
@@ -132,4 +153,35 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -format slack_only -digits 1
 }
 report_tns -min -digits 1
+
+# Hold at the macros' inputs under the SDC's uncertainties
+# The stage aims at the hold margin plus 10 ps there. The report gives each
+# corner's worst input and how many inputs lie under that target.
+set macro_hold_target [expr {$hold_margin + $macro_hold_margin}]
+set file [open $reports/grt_macro_hold.rpt w]
+puts $file "# hold slack at [llength $macro_input_pins] macro input pins after global-route repair, SDC uncertainties, target $macro_hold_target ps"
+puts $file [format "%-6s %10s %8s  %s" corner "worst (ps)" "under" "worst pin"]
+foreach corner {slow fast} {
+    set ends [sta::find_timing_paths -path_delay min -corner $corner -to $macro_input_pins \
+        -group_path_count [llength $macro_input_pins] -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $ends] == 0} {
+        utl::error FLW 13 "no hold paths to the macro inputs at $corner"
+    }
+    set worst ""
+    set under 0
+    foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$slack < $macro_hold_target} {
+            incr under
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_pin [get_full_name [$end pin]]
+        }
+    }
+    set line [format "%-6s %10.1f %8d  %s" $corner $worst $under $worst_pin]
+    puts $file $line
+    puts "macro input hold: $line"
+}
+close $file
 report_design_area
