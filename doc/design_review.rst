@@ -124,8 +124,9 @@ Findings
        the next ``rng_sof`` is accepted as soon as the engine is idle and every write
        after that is refused.
      - Medium
-     - ``CTRL.RUN``, 0 after core reset. A frame's first beat is accepted only while
-       ``RUN`` is 1, and clearing it lets the current frame finish.
+     - ``CTRL.RUN``, 0 after core reset. While the engine is idle, a frame's first beat
+       is accepted only when ``RUN`` is 1, and clearing it lets the current frame finish.
+       An early ``rng_sof`` restarts the frame whatever ``RUN`` holds.
      - ``+test=apb``
    * - S4
      - The outcome of a missing or early ``rng_sof`` is not defined, so neither the model
@@ -338,3 +339,21 @@ release run rel6, except for P16, whose fix is not yet in the flow.
      - Every block fact is in ``flow/block``, and the fit writes its run into the layer
        RC table. The moved flow gives rel5's global-route database byte for byte.
      - ``runs/block_facts.rst``
+   * - P21
+     - ``rst_n`` falls 0.4 ns after a frame's last result beat is accepted. The frame-done
+       toggle and the core reset reach the ``pclk`` side on the same edge, the detector is
+       blocked and takes the new value, and ``FRAME_DONE`` of a completed frame is lost.
+     - High
+     - The toggle flips on the edge that accepts the last beat, and the frame-done
+       detector blocks only from the third ``pclk`` cycle in which it sees the core reset.
+       The core clears the toggle 24 ``clk`` cycles in, after the detector has blocked.
+     - ``+test=reset_core`` (``rst_n`` in each half ``clk`` cycle of the first 12 ns)
+   * - P22
+     - Global-route hold repair gives the macros' clock pins ``set_clock_uncertainty
+       -hold 10``. A pin's uncertainty replaces the clock's, so the macro inputs are
+       repaired to 17 ps under the SDC's 8 ps instead of 25 ps, and setup checks into the
+       macros lose their 40 ps while the repair guards setup.
+     - Medium
+     - The pins get the SDC's hold uncertainty plus 10 ps and its setup uncertainty for
+       that repair. The stage reports the worst macro input hold at each corner.
+     - ``reports/grt_macro_hold.rpt`` of each run, ``runs/release_rel7.rst``

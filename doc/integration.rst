@@ -78,8 +78,9 @@ Clocks
      - 10 ns
      - APB and ``irq``. Asynchronous to ``clk``
 
-``pclk`` must not be slower than 100 MHz while ``clk`` runs at 800 MHz, because a reset
-of the core waits a fixed 24 ``clk`` cycles for the APB side to see it before it clears
+The ``pclk`` period must lie between one and eight ``clk`` periods (at most 10 ns at the
+nominal ``clk``), because a reset of the core waits a fixed 24 ``clk`` cycles, and a reset
+of the APB side a fixed 2 ``pclk`` cycles, for the other side to see it before it clears
 its handshake state. In ``test_mode`` the APB logic is clocked from ``clk``, so scan has
 one clock.
 
@@ -107,8 +108,9 @@ stopped clock, can leave a handshake between the clocks unresolved.
 
 - ``rst_n`` alone discards any frame in progress (no results follow for it) and returns
   every core register to reset, including the constants and ``CTRL.RUN``. The interrupt
-  registers keep their values. For up to 4 ``pclk`` cycles after the release an APB access
-  can be refused with ``apb_pslverr``.
+  registers keep their values. A frame whose last result beat was accepted before the
+  reset still sets ``FRAME_DONE``, and ``irq`` rises if it is enabled. For up to 4
+  ``pclk`` cycles after the release an APB access can be refused with ``apb_pslverr``.
 - ``presetn`` alone resets the interrupt registers and the bridge. A frame in progress
   completes on the result stream, but its interrupt may be lost.
 
@@ -388,12 +390,15 @@ Software sequence
 4. Write 1 to ``CTRL.RUN``. The engine takes the next frame that starts with ``rng_sof``.
 5. On ``irq``, read ``STATUS`` and ``DROP_COUNT`` for the frame just finished, then write
    1 to ``IRQ_STATUS`` to clear the interrupt. The results have already left on the
-   result stream.
+   result stream. The figures hold until the next frame's cluster phase ends, at the
+   earliest 2,048 ``clk`` cycles (4,096 at two lanes) after the last result beat.
 
 To change constants, write 0 to ``CTRL.RUN``, wait until ``STATUS.BUSY`` reads 0, write
 the constants and set ``RUN`` again. A constant write while a frame is in progress is
 refused with ``apb_pslverr`` and has no effect. After ``rst_n`` the sequence starts again
-from step 2, and after ``presetn`` alone from step 3.
+from step 2, and after ``presetn`` alone from step 3. A ``FRAME_DONE`` from a frame that
+ended just before ``rst_n`` is kept, but that frame's ``STATUS`` and ``DROP_COUNT``
+figures are lost to the reset.
 
 ``STATUS.SOF_ERROR`` shows that the DSP sent beats outside a frame or restarted a frame
 early. ``DROPPED``, ``EXHAUSTED`` and ``TRUNCATED`` show that a frame's clustering was cut

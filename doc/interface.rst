@@ -11,8 +11,8 @@ asynchronous. How the ground flags and labels are computed is given in the speci
 
 A transfer on either stream happens on a rising ``clk`` edge at which valid and ready are
 both high. The engine holds ``res_valid``, ``res_data`` and ``res_last`` steady until the
-beat is accepted. It does not require the sender to hold ``rng_data`` steady, because it
-looks at the input only on transfer edges.
+beat is accepted. It does not require the sender to hold ``rng_valid``, ``rng_data`` or
+``rng_sof`` steady, because it looks at the input only on transfer edges.
 
 Ports
 =====
@@ -80,7 +80,8 @@ Ports
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``. Its period must lie between one and
+       eight ``clk`` periods
    * - ``presetn``
      - in
      - 1
@@ -191,12 +192,13 @@ and on ``CTRL.RUN``:
      - None, until the frame's last result beat is accepted
 
 A discarded frame or a discarded beat produces no results and no ``FRAME_DONE``.
-Clearing ``RUN`` never stops a frame that has started. It only keeps the engine from
-accepting the next frame's first beat.
+``RUN`` gates only the first beat of a frame while the engine is idle. Clearing it never
+stops a frame that has started, and an early ``rng_sof`` restarts the frame whatever
+``RUN`` holds.
 
 At ``LANES`` = 4 the engine accepts a beat every cycle during ingest, so a column takes 8
-cycles. At ``LANES`` = 2 it never accepts beats in two consecutive cycles
-(``rng_ready`` is high every second cycle), so a column takes 16 cycles when
+cycles. At ``LANES`` = 2 it never accepts two beats of a frame in consecutive cycles
+(``rng_ready`` is low in the cycle after each of them), so a column takes 16 cycles when
 ``rng_valid`` is held high.
 
 Results stream
@@ -325,8 +327,9 @@ Every other address is unmapped. A constant reads back as written in bits 15:0 (
 for ``GROUND_BAND``), with no sign extension.
 
 ``CTRL.RUN``
-  Allows the engine to accept the first beat of a frame. It is 0 after ``rst_n``, so no
-  frame starts until software has loaded the constants and set it.
+  Allows the engine to accept the first beat of a frame while it is idle (see Input
+  stream). It is 0 after ``rst_n``, so no frame starts until software has loaded the
+  constants and set it.
 
 ``STATUS.BUSY``
   High from the accepted ``rng_sof`` beat to the acceptance of the frame's last result
@@ -338,13 +341,18 @@ for ``GROUND_BAND``), with no sign extension.
   already valid when ``FRAME_DONE`` is seen. ``DROP_COUNT`` saturates at 16,383.
 
 ``STATUS.SOF_ERROR``
-  Sticky. Set by a beat discarded while idle and by an early ``rng_sof``. Cleared by
-  writing 1 to bit 4. Writes to the other ``STATUS`` bits and to ``DROP_COUNT`` complete
-  without an error and have no effect.
+  Sticky. Set within 2 ``clk`` cycles of a beat discarded while idle or of an early
+  ``rng_sof``. Cleared by writing 1 to bit 4. Writes to the other ``STATUS`` bits and to
+  ``DROP_COUNT`` complete without an error and have no effect.
+
+``CYCLE_BUDGET``
+  Limits the cluster phase. A frame's first result beat is valid no later than
+  ``CYCLE_BUDGET`` + 64 ``clk`` cycles after the acceptance of its last input beat.
 
 ``IRQ_STATUS.FRAME_DONE``
   Set in the ``pclk`` domain when the frame-done event arrives from the core, at most 4
-  ``pclk`` cycles after the frame's last result beat is accepted. Cleared by writing 1.
+  ``pclk`` cycles after the frame's last result beat is accepted, also when ``rst_n``
+  asserts in that time. Cleared by writing 1.
 
 APB access
 ==========
@@ -392,9 +400,11 @@ requester holds them.
 
 The wait states of an access to the core depend on the phase between the clocks and must
 not be relied on, but ``apb_pready`` rises no later than the eighth ``pclk`` cycle of the
-access phase while both clocks run at their nominal rates. ``apb_pready``,
-``apb_prdata`` and ``apb_pslverr`` come from registers (``apb_pready`` is also forced low
-by ``presetn``), and ``apb_pready`` is high only in the cycle that completes an access. ``apb_prdata`` and ``apb_pslverr`` change only on the edge that raises
+access phase while both clocks run at their nominal rates. At other allowed rates it rises
+no later than 4 ``pclk`` cycles plus 8 ``clk`` cycles into the access phase.
+``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers (``apb_pready`` is
+also forced low by ``presetn``), and ``apb_pready`` is high only in the cycle that
+completes an access. ``apb_prdata`` and ``apb_pslverr`` change only on the edge that raises
 ``apb_pready`` and under ``presetn``, so they keep their values until the next answer.
 
 A requester that breaks the rules above is not supported. For example, one that keeps
@@ -431,8 +441,10 @@ Interrupt
 
 ``irq`` is high while ``IRQ_STATUS.FRAME_DONE`` and ``IRQ_ENABLE.FRAME_DONE`` are both 1.
 It is a level in the ``pclk`` domain and falls when software writes 1 to
-``IRQ_STATUS[0]``, clears the enable, or asserts ``presetn``. One completed frame gives
-one event. A discarded frame gives none.
+``IRQ_STATUS[0]``, clears the enable, or asserts ``presetn``. A frame is completed when
+its last result beat is accepted. One completed frame gives one event, also when ``rst_n``
+asserts right after that beat, and a discarded frame gives none. Only ``presetn`` can lose
+the event of a completed frame (see Where requests meet).
 
 Resets
 ======
@@ -449,9 +461,12 @@ at the nominal clocks), with both clocks running. The specification derives the 
    * - ``rst_n`` alone
      - From the asserting edge on, ``rng_ready`` and ``res_valid`` are 0, so no beat is
        transferred in either direction. Every core register returns to its reset value
-       (``RUN`` = 0, constants as in the table), a frame in progress is discarded with no
-       further results and no ``FRAME_DONE``. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their
-       values, and no false ``FRAME_DONE`` is raised. No APB access is replayed.
+       (``RUN`` = 0, constants as in the table). A frame in progress, whose last result
+       beat has not been accepted, is discarded with no further results and no
+       ``FRAME_DONE``. A frame whose last result beat was accepted before ``rst_n``
+       asserted sets ``FRAME_DONE`` as usual, and ``irq`` rises if it is enabled.
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values through the reset, and the
+       reset raises no ``FRAME_DONE`` of its own. No APB access is replayed.
    * - ``presetn`` alone
      - ``apb_pready`` and ``irq`` are 0 from the asserting edge on. ``IRQ_STATUS``,
        ``IRQ_ENABLE`` and the bridge return to reset. The core keeps running, and a frame
@@ -490,6 +505,9 @@ Where requests meet
    * - Access in flight when ``rst_n`` asserts
      - Order free: it completes normally or with ``apb_pslverr``. Either way, every core
        register holds its reset value once the reset has ended.
+   * - ``rst_n`` asserts around the acceptance of a frame's last result beat
+     - If the beat is accepted, the frame has completed, and its ``FRAME_DONE`` is set and
+       kept through the reset. Otherwise the frame is discarded with no ``FRAME_DONE``.
    * - Access in the first cycles after ``rst_n`` is released
      - Up to 4 ``pclk`` cycles after the release, an access may be refused with
        ``apb_pslverr`` and no effect. Otherwise it completes normally with its effect.
@@ -497,7 +515,8 @@ Where requests meet
      - Abandoned, with no completion seen. Order free whether the request is applied, but
        it is applied at most once and never after ``presetn`` is released.
    * - Access in the first cycle after ``presetn`` is released
-     - Completes normally, with extra wait states while the bridge leaves reset.
+     - After extra wait states while the bridge leaves reset, it is answered as any other
+       access.
    * - Frame ends while ``presetn`` is low or being released
      - Order free whether ``FRAME_DONE`` is set. It is never set twice for one frame and
        never without a frame.
@@ -511,11 +530,12 @@ Where requests meet
        ``DROP_COUNT`` counts it. A later pop or seed can still label the pixel.
    * - Eligible pixels left after label 255's cluster
      - No label 256. The cluster phase ends, ``EXHAUSTED`` is set, and those pixels keep
-       label 0.
+       label 0, unless the cycle budget is reached first.
    * - Cycle budget reached
      - The cluster phase ends, ``TRUNCATED`` is set, and the cluster in progress (if any)
        is the last record, with its ``TRUNCATED`` bit. The labelled pixels are a prefix of
-       the untruncated BFS order.
+       the untruncated BFS order. ``EXHAUSTED`` is not set, also when the budget cuts label
+       255's cluster or is reached while the engine looks for an eligible pixel after it.
    * - Two pops reaching the same neighbour
      - The labels equal those of a sequential BFS, whatever the pipeline timing.
 
@@ -537,7 +557,7 @@ The testbench prints two figures, and sign-off holds them to the specification's
        beat, less the cycles in which ``res_valid`` was high and ``res_ready`` low.
      - 32,000
    * - ``FIGURE full_frame_cycles N``
-     - Printed by the run whose frame has all 8,192 returns non-ground and joined in one
-       cluster: cycles from the acceptance of its last input beat to its first valid result
-       beat.
+     - Printed by the run whose frame has all 8,192 returns non-ground and every pair of
+       neighbours joining, so that all of them form one cluster: cycles from the acceptance
+       of its last input beat to its first valid result beat.
      - 16,500
