@@ -174,20 +174,17 @@ for {set round 1} {$round <= 6 && [lindex [slacks] 1] < $swap_hold_target} {incr
 }
 
 # Slew and load on the extracted wires
-# Global route reads the long M2 and M3 branches of high-fanout nets with too
-# little resistance. On rel7 a 60-load net that repair had left at 257 ps of
-# slew there reached 351 ps once extracted, over the Liberty limit of 320 ps,
-# so a slew or load miss here also calls for the routed repair.
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-puts "extracted after swaps: $slew_misses slew and $cap_misses load limit misses"
+# Only counted here, for the log: repair_design in this session has no
+# estimate for the routed nets and falls back to wire load models, so it
+# can't mend them. Sign-off's electrical check judges them.
+puts "extracted after swaps: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load limit misses"
 
 # Routed repair
 # What the swaps left under the limit is repaired with new and resized cells,
 # legalized between the fillers' old places; only the nets whose pins changed
 # are routed again.
 lassign [slacks] setup_mid hold_mid
-if {$setup_mid < $setup_margin || $hold_mid < $hold_margin || $slew_misses > 0 || $cap_misses > 0} {
+if {$setup_mid < $setup_margin || $hold_mid < $hold_margin} {
     remove_fillers
     # Each cell's master and place, and each net's pins, before the repair
     proc cell_key {inst} {
@@ -212,9 +209,6 @@ if {$setup_mid < $setup_margin || $hold_mid < $hold_margin || $slew_misses > 0 |
     }
 
     global_route -start_incremental
-    if {$slew_misses > 0 || $cap_misses > 0} {
-        repair_design_all_nets $::env(SDC_FILE) -slew_margin 10 -cap_margin 10
-    }
     # Once the die is routed again anyway, the repair aims at 5 ps.
     if {$setup_mid < 5} {
         repair_timing -setup -setup_margin 5 -skip_gate_cloning

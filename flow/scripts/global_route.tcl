@@ -44,7 +44,11 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set slew_margin 15
+# Slew is repaired 30% inside the limit here, against 15% at the earlier
+# stages. This estimate reads the far loads of high-fanout nets low: on rel7
+# the 55 pins over 320 ps at sign-off read 239 to 257 ps here, 1.34 to 1.37
+# times less.
+set slew_margin 30
 set cap_margin 15
 repair_design_all_nets $::env(SDC_FILE) -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
