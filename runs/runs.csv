@@ -50,3 +50,7 @@ place-rel6,0321ebb,2,placement,9.9,0.0,-12.7,,,,69092,24.8,"release run rel6 (re
 grt-rel6,0321ebb,2,global route,50.3,0.0,14.6,0,,,,,"same database as grt-s8a: setup +8.3 ps before repair; hold buffers 1,646 (clock tree) + 224 (shift) + 310 (global route); 1 link between clock domains; M7 9,750 um and 189 nets over 20 um in the guides"
 route-rel6,0321ebb,2,detailed route,,,,0,0,,,,"0 router violations after five passes (11,030, 1,174, 648, 3, 0), 324,016 um of wire (9,424.2 um on M7), 116 min 22 s on eight threads; ECO: 155 setup and 5 hold flavour swaps, accepted in all four views"
 signoff-rel6,0321ebb,2,sign-off,53.9,,12.0,,0,8841,65771,26.16,"SIGNOFF PASS with --record (28 checks) and --release (29, record 18 of 18); setup +27.1 ps before the ECO; hold +12.0 ps at FF in func (scan_in[0] to the head of chain 0) and +12.1 ps in shift; own checks pass except stage_margins (137 of the 200 worst at global route over 60 ps from sign-off, 38 before the ECO; 1 SI pin timed for hold at placement only); layer_rc passes 12 of 12 (M7 C 0.941 over 56 nets); release 1.3; see release_rel6.rst"
+place-rel7,5bd5b04,2,placement,5.6,0.0,-12.7,,,,69019,23.3,"run rel7 from a clean clone of 5bd5b04: FRAME_DONE kept under rst_n (P21), global-route macro hold target 25 ps (P22); ideal clocks"
+grt-rel7,5bd5b04,2,global route,57.5,0.0,15.0,0,,,,,"setup +7.1 ps before repair; hold buffers 1,782 (clock tree) + 316 (shift) + 334 (global route); macro inputs at least +25.0 ps of hold at FF under the SDC's uncertainties (0 of 418 under 25 ps)"
+route-rel7,5bd5b04,2,detailed route,,,,0,0,,,,"0 router violations after five passes (10,917, 1,181, 682, 11, 0), 323,131 um of wire (11,740.9 um on M7), 52 min 42 s on eight threads; ECO: 2 hold flavour swaps, setup +62.8 to +46.2 ps"
+signoff-rel7,5bd5b04,2,sign-off,46.2,,11.0,,0,8852,65939,24.50,"SIGNOFF FAIL with --record: electrical, 55 pins over the 320 ps slew limit at SS and 85 at FF (worst 350.7 ps, loads of high-fanout nets that read 239 to 257 ps at global route); the other 27 checks pass; own checks all pass, stage_margins included (200 worst within 48.6 ps); see release_rel7.rst"
