@@ -294,9 +294,11 @@ release run rel6, except for P16, whose fix is not yet in the flow.
        to 1.51 times their extracted capacitance, and adds an M2 stub for each pin (1.4
        to 2.8 fF on reset nets of 33 to 65 loads). Capacitance scaled by route density
        brought all 200 within 29.4 ps on rel5's database, but it needs the estimate
-       written and read back as a SPEF at global route, which the flow does not do yet.
-       ``stage_margins`` stays pending.
-     - ``runs/grt_estimate_rel5.rst``; ``make stage_margins`` on release run rel6
+       written and read back as a SPEF at global route, which the flow does not do.
+       On rel7 and rel8 no reset path was among the 200 worst, and ``stage_margins``
+       passes without it.
+     - ``runs/grt_estimate_rel5.rst``; ``make stage_margins`` on release runs rel6 and
+       rel8
    * - P17
      - The scan chains mixed clock domains. rel5's chains crossed between ``clk`` and
        ``pclk`` at 72 links after the scan stage and at 12 after the clock tree, so six
@@ -321,7 +323,8 @@ release run rel6, except for P16, whose fix is not yet in the flow.
        35.2 ps of skew on that path comes from placement, which put launch and capture on
        opposite sides of the tree's first split. The swaps move 99 of the 200 worst
        endpoints at global route more than 60 ps from sign-off, so the recovery belongs in
-       the global-route repair instead, which is not yet done.
+       the global-route repair instead. On rel8 global route left +52.4 ps and the ECO
+       swapped nothing.
      - ``runs/setup_rel5.rst``; ``runs/release_rel6.rst`` and
        ``runs/worst_paths_rel6.rst``
    * - P19
@@ -356,4 +359,5 @@ release run rel6, except for P16, whose fix is not yet in the flow.
      - Medium
      - The pins get the SDC's hold uncertainty plus 10 ps and its setup uncertainty for
        that repair. The stage reports the worst macro input hold at each corner.
-     - ``reports/grt_macro_hold.rpt`` of each run, ``runs/release_rel7.rst``
+     - ``reports/grt_macro_hold.rpt`` of each run; ``runs/release_rel7.rst`` and
+       ``runs/release_rel8.rst`` (+25.0 ps at FF)
