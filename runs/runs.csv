@@ -54,3 +54,7 @@ place-rel7,5bd5b04,2,placement,5.6,0.0,-12.7,,,,69019,23.3,"run rel7 from a clea
 grt-rel7,5bd5b04,2,global route,57.5,0.0,15.0,0,,,,,"setup +7.1 ps before repair; hold buffers 1,782 (clock tree) + 316 (shift) + 334 (global route); macro inputs at least +25.0 ps of hold at FF under the SDC's uncertainties (0 of 418 under 25 ps)"
 route-rel7,5bd5b04,2,detailed route,,,,0,0,,,,"0 router violations after five passes (10,917, 1,181, 682, 11, 0), 323,131 um of wire (11,740.9 um on M7), 52 min 42 s on eight threads; ECO: 2 hold flavour swaps, setup +62.8 to +46.2 ps"
 signoff-rel7,5bd5b04,2,sign-off,46.2,,11.0,,0,8852,65939,24.50,"SIGNOFF FAIL with --record: electrical, 55 pins over the 320 ps slew limit at SS and 85 at FF (worst 350.7 ps, loads of high-fanout nets that read 239 to 257 ps at global route); the other 27 checks pass; own checks all pass, stage_margins included (200 worst within 48.6 ps); see release_rel7.rst"
+place-rel8,3d9055f,2,placement,5.6,0.0,-12.7,,,,69019,23.3,"release run rel8 (release 1.4) from a clean clone of 3d9055f; the same placement as rel7; ideal clocks"
+grt-rel8,3d9055f,2,global route,52.4,0.0,15.0,0,,,,,"slew repaired 30% inside the limit: 109 misses, 127 buffers on 66 nets, 43 cells resized; setup +7.1 ps before repair; hold buffers 1,782 + 316 + 336; macro inputs at least +25.0 ps of hold at FF (0 of 418 under 25 ps); M7 14,881 um and 285 nets over 20 um in the guides"
+route-rel8,3d9055f,2,detailed route,,,,0,0,,,,"0 router violations after seven passes (10,903, 1,117, 652, 15, 1, 1, 0), 323,091 um of wire (14,123.8 um on M7), 59 min 21 s on eight threads; ECO: no swap, no slew or load miss, accepted in all four views"
+signoff-rel8,3d9055f,2,sign-off,46.3,,12.1,,0,8866,66024,24.46,"SIGNOFF PASS with --record (28 checks) and --release (29, record 18 of 18); worst setup res_ready to result_output/used[5]; hold +12.1 ps at FF in both modes; worst slew 312.8 ps at SS; own checks all pass, stage_margins included (200 worst within 32.4 ps) and layer_rc 12 of 12 (M7 C 0.989 over 145 nets); release 1.4; see release_rel8.rst"

@@ -10,62 +10,64 @@ in `doc/plan.rst`, the ports and registers in `doc/interface.rst`.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed block of release 1.3 (run `rel6`): the five pixel banks
+The picture shows the routed block of release 1.4 (run `rel8`): the five pixel banks
 standing along the south edge, the keep-out in the south-west corner, the two queue halves
 above the banks, the cluster table in the north-east, and the logic between and above them.
 The M9 supply straps are not drawn.
 
-**Release 1.3, commit 0321ebb: SIGNOFF PASS.** `make release` ran in a clone of 0321ebb
-that nothing touched until its verdict (run `rel6`): synthesis to GDS, the hand-off views,
-`signoff run --record`, the own checks and `signoff run --release`. The sign-off command
-passed all 28 checks that apply, setup and hold in both modes at SS, TT and FF on
-extracted parasitics, static IR drop, slew, drc, lvs and routing among them.
+**Release 1.4, commit 3d9055f: SIGNOFF PASS, requirements 1 to 3 met.** `make release` ran
+in a clone of 3d9055f that nothing touched until its verdict (run `rel8`): synthesis to
+GDS, the hand-off views, `signoff run --record`, the own checks and `signoff run --release`.
+The sign-off command passed all 28 checks that apply, setup and hold in both modes at SS,
+TT and FF on extracted parasitics, static IR drop, slew, drc, lvs and routing among them.
 `signoff run --release` then gave SIGNOFF PASS as well, 29 checks, the record of figures
-among them (18 of 18). Of the own checks, `stage_margins` fails on two items and stands in
-`signoff/pending` (open items), so `make release` ended with an error after every check had
-run; the rest pass, `layer_rc` on all 12 items. `runs/release_rel6.rst` records the run,
-`runs/correlation_rel6.rst` the layer RC and stage-margin correlation,
-`runs/worst_paths_rel6.rst` the worst paths, and `runs/signoff.csv` the recorded figures.
+among them (18 of 18). Every own check passes, `layer_rc` on all 12 items and `stage_margins` on
+every item: the 200 worst endpoints at global route land within 32.4 ps of their sign-off
+slack. `runs/release_rel8.rst` records the run, `runs/correlation_rel8.rst` the layer RC
+and stage-margin correlation, and `runs/signoff.csv` the recorded figures.
 
-Release 1.3 differs from release 1.2 (run `rel5`, commit 3632490, `runs/release_rel5.rst`)
-in the flow only: the block's own facts sit in `flow/block`, the scan chains keep the two
-clock domains apart (one crossing link instead of 12), and the ECO swaps cells on paths
-under 50 ps to a faster flavour. Setup rose from +27.1 to +53.9 ps, above release 1.1's
-+46.0 ps, and hold at FF from +3.4 to +12.0 ps. Requirement 3 is still not met:
-`stage_margins` failed on release 1.2 too, and on release 1.3 the ECO's swaps widen the gap
-between global route and sign-off on 99 more endpoints (open items). Release 1.3 misses no
-bar that release 1.2 met, and the SoC should take release 1.3 for its timing margins.
+Release 1.4 differs from release 1.3 (run `rel6`, commit 0321ebb, `runs/release_rel6.rst`)
+in three ways. A frame whose last result beat was accepted before `rst_n` asserts now keeps
+its `FRAME_DONE`, which release 1.3 could lose when `rst_n` followed within about 11 ns
+(review row P21). The global-route hold repair aims at 25 ps at the macro inputs under the
+SDC's uncertainties, as the specification states, and leaves at least +25.0 ps there
+(review row P22). And the global-route repair keeps slew 30% inside the limit, because run
+`rel7`, the first with the other two changes, failed sign-off on slew alone
+(`runs/release_rel7.rst`). Setup is +46.3 ps against +53.9 ps on release 1.3, and hold at
+FF +12.1 ps against +12.0 ps. The SoC should take release 1.4.
 
-**RTL freeze.** The RTL is frozen at commit bb1c5eb, the last commit that changed `rtl/`.
-A later RTL change needs a reason from a report, a review finding or a failing test, given
-in its commit.
+**RTL freeze.** The RTL was frozen at commit bb1c5eb. Commit c4acc02 changed it after the
+freeze for review row P21, with the failing test given in its message, and is now the last
+commit that changed `rtl/`. A later RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, setup slack >= 0 | +53.9 ps (func, SS) on extracted parasitics (+27.1 ps before the ECO's setup swaps); shift +3,002 ps | rel6 sign-off |
-| Hold at SS and FF | slack >= 0 | +12.0 ps (func, FF), +12.1 ps (shift, FF), +26.7 ps (SS) | rel6 sign-off |
-| APB clock | 10 ns, asynchronous | constrained; `constrained`, `crossings` and `sdc` pass | rel6 sign-off |
-| Uncertainty | setup 40 ps, hold 8 ps | in both SDCs; `sdc` pass | rel6 sign-off |
-| Port budgets | rng 500 ps, res 680 ps, APB and irq 5 ns, shift 2.5 ns | `sdc` and `constrained` pass; registers at ports within 35.0 ps of the mean clock arrival | rel6 sign-off |
-| Modes | func and shift, 8 chains, full scan, clock gates | 8 chains of 889 or 890 flops, restitched by clock leaf, crossing clock domains at one link; scan flush passes on the final netlist | rel6, `make scan_flush` |
-| Clock tree | built from the clock-tree list | mean `clk` arrival 282.0 ps at SS, skew 61.5 ps, clock slew 21.6 ps; `clocks` pass | rel6 sign-off |
-| SLVT share | at most 28% of instances | 26.16% of 65,771 cells without fill and taps | rel6, `make check_cells` |
-| Outline | 1.2:1, 54% starting utilization | 206.4 x 247.6 um die (51,099.6 um2, goal 50,600 to 51,600), aspect 1.1996; 53.4% at the start, 54.6% routed | rel6 sign-off |
-| Pins and keep-out | rng west, res east, APB north, 30 x 30 um keep-out | floorplan check pass; the LEF abstract leaves the keep-out open on M1 to M4 (`make check_abstract`) | rel6 |
-| Routing layers | signals M1 to M7, supply straps M9 | 324,016 um of signal wire on M2 to M7, 9,424.2 um of it on M7, 0 router violations; `routing`, `lvs` and `drc` pass | rel6 sign-off |
-| Static IR drop | 2% per rail | 0.77% on VDD, 0.65% on VSS (2.64% at rel1); stacks to the macros' M4 pins at most 3.42 mV (0.49%) | rel6 sign-off, `make macro_ir` |
-| Slew | Liberty's and the SDC's limits | `electrical` pass; worst 303.7 ps at SS against 320 ps (98 pins over at rel1) | rel6 sign-off |
-| Power | (reported) | 50.1 mW on the bench workload, 36.4 mW of it in the macros | rel6 sign-off |
-| Frame latency | at most 32,000 cycles | 18,070 (workload), 30,664 (budget run) | rel6 sign-off |
-| Full frame in one cluster | at most 16,500 cycles | 16,432 | rel6 sign-off |
-| Size | about 50,000 instances | 63,057 cells after synthesis at LANES = 2; 65,771 placed cells without fill and taps, 2,180 of them hold buffers | rel6 |
-| Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | 12 of 12 pass; M7 capacitance 0.941 and resistance 0.992 over 56 nets, M5 capacitance 1.042; values fitted on route-rel2 | rel6, `make layer_rc`, `runs/correlation_rel6.rst` |
-| Stage margins | written, checked against sign-off | **FAIL, pending**: no endpoint that a stage passed with its written margin fails at sign-off, but 137 of the 200 worst at global route lie up to 163.8 ps below their sign-off slack (38 before the ECO, largest 69.6 ps, all in the register file), and 1 SI pin timed for hold at placement is a crossing at sign-off; rel5 had 35 and 6 | rel6, `make stage_margins`, `runs/correlation_rel6.rst` |
-| Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | rel6 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proven unobservable (`make mutant_proof`) | rel6 sign-off, `runs/mutant_proof.rst` |
-| CI time | about 20 minutes | 11:53 (flow) and 5:16 (bench), side by side, for `bash .ci/run` on a clean clone of 3fd73ef with an empty HOME on the whole machine; 13:16 and 6:43 for 0321ebb on seven cores beside a release run | landing checks |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns, setup slack >= 0 | +46.3 ps (func, SS) on extracted parasitics, the ECO swapping nothing; shift +2,951 ps | rel8 sign-off |
+| Hold at SS and FF | slack >= 0 | +12.1 ps (func and shift, FF), +34.0 ps (SS) | rel8 sign-off |
+| APB clock | 10 ns, asynchronous | constrained; `constrained`, `crossings` and `sdc` pass | rel8 sign-off |
+| Uncertainty | setup 40 ps, hold 8 ps | in both SDCs; `sdc` pass | rel8 sign-off |
+| Port budgets | rng 500 ps, res 680 ps, APB and irq 5 ns, shift 2.5 ns | `sdc` and `constrained` pass; registers at ports within 35.1 ps of the mean clock arrival | rel8 sign-off |
+| Modes | func and shift, 8 chains, full scan, clock gates | 8 chains of 889 or 890 flops, restitched by clock leaf, crossing clock domains at one link; scan flush passes on the final netlist | rel8, `make scan_flush` |
+| Clock tree | built from the clock-tree list | mean `clk` arrival 286.5 ps at SS, skew 66.1 ps, clock slew 21.7 ps; `clocks` pass | rel8 sign-off |
+| SLVT share | at most 28% of instances | 24.46% of 66,024 cells without fill and taps | rel8, `make check_cells` |
+| Outline | 1.2:1, 54% starting utilization | 206.3 x 247.6 um die (51,072.9 um2, goal 50,600 to 51,600), aspect 1.2003; 53.4% at the start, 54.7% routed | rel8 sign-off |
+| Pins and keep-out | rng west, res east, APB north, 30 x 30 um keep-out | floorplan check pass; the LEF abstract leaves the keep-out open on M1 to M4 (`make check_abstract`) | rel8 |
+| Routing layers | signals M1 to M7, supply straps M9 | 323,091 um of signal wire on M2 to M7, 14,123.8 um of it on M7, 0 router violations; `routing`, `lvs` and `drc` pass | rel8 sign-off |
+| Static IR drop | 2% per rail | 0.77% on VDD, 0.68% on VSS (2.64% at rel1); stacks to the macros' M4 pins at most 3.42 mV (0.49%) | rel8 sign-off, `make macro_ir` |
+| Slew | Liberty's and the SDC's limits | `electrical` pass; worst 312.8 ps at SS against 320 ps (55 pins over on rel7) | rel8 sign-off |
+| Power | (reported) | 50.0 mW on the bench workload, 36.4 mW of it in the macros | rel8 sign-off |
+| Frame latency | at most 32,000 cycles | 18,070 (workload), 30,664 (budget run) | rel8 sign-off |
+| Full frame in one cluster | at most 16,500 cycles | 16,432 | rel8 sign-off |
+| Size | about 50,000 instances | 62,901 cells after synthesis at LANES = 2; 66,024 placed cells without fill and taps, 2,434 of them hold buffers | rel8 |
+| Layer RC correlation | median 0.9 to 1.1 on M2 to M7 | 12 of 12 pass; M7 capacitance 0.989 and resistance 0.990 over 145 nets, M5 capacitance 1.064; values fitted on route-rel2 | rel8, `make layer_rc`, `runs/correlation_rel8.rst` |
+| Stage margins | written, checked against sign-off | pass: no endpoint that a stage passed with its written margin fails at sign-off, and the 200 worst at global route lie within 32.4 ps of their sign-off slack (137 outside 60 ps on rel6) | rel8, `make stage_margins`, `runs/correlation_rel8.rst` |
+| Macro inputs after global route | hold 25 ps under the SDC's uncertainties | +25.0 ps at FF, +101.5 ps at SS; 0 of 418 inputs under 25 ps | rel8, `reports/grt_macro_hold.rpt` |
+| Coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | rel8 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proven unobservable (`make mutant_proof`) | rel8 sign-off, `runs/mutant_proof.rst` |
+| CI time | about 20 minutes | 10:25 (flow) and 5:25 (bench), side by side, for `bash .ci/run` on a clean clone of 3d9055f with an empty HOME on seven cores beside a release run; 11:53 and 5:16 for 3fd73ef on the whole machine | landing checks |
 
 The runs named here are in `runs/runs.csv` with the commit each was made from. SRAM
 figures rest on the macros' typical-only Liberty views, so they are estimates.
@@ -143,9 +145,8 @@ of `check_cells` failed on rel3's reports, which hold no hold-repair record, and
 hand-made record with an SLVT buffer and an unreadable line; `check_abstract` failed on
 rel3's abstract (keep-out obstructed), on a copy with a pin moved to the wrong edge and on
 one with an unknown statement. On the routed block of
-rel5 `make release` ran every one of them (`runs/release_rel5.rst`, section "Own checks").
-`stage_margins` fails there on two items and stands in `signoff/pending` with its figures
-and cause; the others pass.
+rel8 `make release` ran every one of them, and each passes (`runs/release_rel8.rst`,
+section "Own checks").
 Static IR drop is the sign-off command's own `ir` check, fed at the M9 straps, which are the
 block's supply pins, with the macro powers of the specification.
 
@@ -153,14 +154,31 @@ block's supply pins, with the macro powers of the specification.
 
 - Static IR drop: strap pairs placed from the row segments; 0.77% and 0.55% against 2.64%
   at rel1.
-- Slew: control-net trees and repair 15% inside the limits; worst 301.5 ps at SS against
-  98 pins over 320 ps at rel1.
+- Slew: control-net trees and repair 15% inside the limits (30% at global route since
+  release 1.4); worst 301.5 ps at SS against 98 pins over 320 ps at rel1.
 - The ECO times both modes at SS and FF, one corner a session, and agreed with sign-off
   within 0.1 ps in every view.
 - Stage margins set from the measured losses to sign-off, with their causes in the plan,
   section "Stage margins", and the correlation record of each release run.
 - The surviving mutants' proof is kept (`make mutant_proof`), the flavour policy and the
   APB requester's rules are stated, and CI runs its two branches side by side.
+
+## Closed in release 1.4
+
+- `FRAME_DONE` of a frame whose last result beat was accepted before `rst_n` asserts is
+  kept. The `reset_core` run asserts `rst_n` in each half `clk` cycle of the first 12 ns
+  after that beat (review row P21).
+- The global-route hold repair aims at 25 ps at the macro inputs under the SDC's
+  uncertainties, and the stage reports the figure: +25.0 ps at FF on rel8 (review row P22).
+- Stage margins: all items pass on rel8, and did on rel7. The ECO swapped no cell for setup
+  on either, and no register-file reset path was among the 200 worst at global route (rel6
+  had 137 outside the window). No run has isolated which change of release 1.4 moved those
+  paths.
+- Slew: the global-route repair keeps slew 30% inside the limit, because the estimate read
+  the far loads of high-fanout nets 1.34 to 1.37 times low on rel7
+  (`runs/release_rel7.rst`).
+- The SI pin behind each clock-domain boundary of the chains is the same from the scan
+  stage to sign-off.
 
 ## Closed in release 1.3
 
@@ -191,23 +209,18 @@ block's supply pins, with the macro powers of the specification.
 
 ## Open items
 
-- `stage_margins` fails on two items of rel6 and stands in `signoff/pending`:
-  - 137 of the 200 worst setup endpoints at global route lie more than 60 ps below their
-    sign-off slack, up to 163.8 ps. Timed on the routed block before the ECO, 38 do (up to
-    69.6 ps), all on the synchronous reset's fan-out into the register file. The
-    global-route estimate reads its long M6 and M7 trunk nets, which have few neighbours,
-    and its fan-out nets, with a pin stub for every load, with too much capacitance
-    (specification, section Stage margins; `runs/grt_estimate_rel5.rst`). A capacitance
-    scaled by route density closed the window on rel5's database but is not in the flow.
-    The other 99 come from the ECO's setup swaps, which make the routed paths faster than
-    the netlist that global route timed. Moving that setup recovery into the global-route
-    repair would keep the two netlists alike.
-  - The SI pin of `apb_bridge/apb_prdata[8]` is timed for hold at placement and is a
-    clock-domain crossing at sign-off, because the clock-tree restitch put a different
-    flop behind the domain boundary. The flow after rel6 keeps the boundary flop (trial on
-    s8a's databases), but no release run has it yet.
-- Hold at FF is +12.0 ps in func at `scan_in[0]` to the head of chain 0, on the SDC's 0 ps
-  minimum input delay (integration notes, section Clocks).
+- Hold at FF is +12.1 ps, at the scan link from `cluster/loop/neighbour_address_c5[0]` to
+  the SI of `neighbour_address_c5[8]`, in both modes.
+- The ECO's own session, with both corners loaded, counts the port budgets from an earlier
+  clock arrival than sign-off, so it reads the `res_ready` path to `result_output/used[5]`
+  19.5 ps higher (+65.8 against +46.3 ps on rel8) and swaps nothing on it. On rel7 its two
+  hold swaps on that path cost 16.6 ps of setup and left the worst hold where it was
+  (`runs/release_rel7.rst`).
+- The global-route estimate reads the register file's reset trunk and fan-out nets with
+  too much capacitance (specification, section Stage margins; `runs/grt_estimate_rel5.rst`),
+  which put 35 endpoints of rel5 outside the 60 ps window. A capacitance scaled by route
+  density closed the window on rel5's database but is not in the flow, and release 1.4
+  passes without it.
 - Global route repairs to a setup margin of 50 ps, 20 ps more than before, because the
   estimate does not see the detailed router's vias, which carried about half the extracted
   resistance on the critical nets of rel1 (plan, section "Stage margins"). Doubling and
@@ -215,7 +228,7 @@ block's supply pins, with the macro powers of the specification.
   with taking the pin stubs off, and made global route optimistic
   (`runs/grt_estimate_rel5.rst`).
 - `scan_en` reaches the tail gate of chain 7 through 40 buffers in series, about 1.7 ns,
-  which shift takes with 3 ns to spare at SS (`runs/worst_paths_rel6.rst`). The string
+  which shift takes with 3 ns to spare at SS on rel6 (`runs/worst_paths_rel6.rst`). The string
   was not read further.
 - The kit's FF Liberty of the RVT simple cells has arcs on XOR2, XNOR2 and HA that its SS
   view lacks, so the flow's two-corner sessions read some fast-corner hold up to 5.8 ps
@@ -223,13 +236,13 @@ block's supply pins, with the macro powers of the specification.
   a session (integration notes, section "Technology set-up").
 - Two fixes for hold buffers were read but not tried: the global-route margin at scan
   links, and the test clock leg in shift set for FF (`runs/hold_buffers.rst`). Macro inputs
-  still take 598 buffers and scan links 1,142 on grt-r15d (2,180 hold buffers on rel6).
+  still take 598 buffers and scan links 1,142 on grt-r15d (2,434 hold buffers on rel8).
 - The placer's timing-driven net weights are set by three input ports that drive nothing
   (-5 ns), so the critical nets get a weight of 1.13 at most. Full weights lost 60 ps of
   placement slack in one trial, so they are left as they are (`runs/global_placement.rst`).
 - The size is over the plan's estimate of 50,000 instances at either lane count (76,186 cells
-  at four lanes, 63,057 at two), mostly in the neighbour testers and the ground lanes, and
-  the repairs bring rel6 to 65,771 placed cells.
+  at four lanes, 62,901 at two), mostly in the neighbour testers and the ground lanes, and
+  the repairs bring rel8 to 66,024 placed cells.
 - Two mutants survive in `seg_cluster_control` (`cluster_count[0]` inverted and
   `state == FINISH` stuck at 1). `make mutant_proof` proves with `abc pdr`, at two and four
   lanes, that neither ever hands a reader a value other than the original's, since both
